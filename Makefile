@@ -9,7 +9,7 @@ JOBS      ?= 8
 
 export FLOW_HOME
 
-.PHONY: all check bench mutants early signoff clean
+.PHONY: all check bench mutants early signoff signoff-summary clean
 
 all: check
 
@@ -51,6 +51,55 @@ early: slice-gp slice-place slice-abstract top-synth
 include flow/lpm_slice/rules.mk
 include flow/pangolin_lpm/rules.mk
 -include flow/power/rules.mk
+-include flow/sim/rules.mk
+-include flow/flat/rules.mk
+-include flow/targets/rules.mk
+-include flow/ir/rules.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels from the checkout to GDS, ECOs included, then the sign-off
+# command at each level and the project's own checks. It takes hours and
+# runs outside CI. Every step runs even when an earlier one fails, and the
+# summary at the end fails unless every level says SIGNOFF PASS and every
+# check of the project's own passes.
+
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_STEPS := $(BUILD)/signoff/steps
+OWN_CHECKS    := slice-clock-report top-clock-report scan-sim reset-sim flat-timing \
+                 slvt-check gating-check power-final ir-maps
+
+signoff:
+	mkdir -p $(SIGNOFF_STEPS)
+	rm -f $(SIGNOFF_STEPS)/*.status
+	$(MAKE) slice-final slice-abstract; echo $$? > $(SIGNOFF_STEPS)/slice-flow.status
+	$(SIGNOFF) run signoff/lpm_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/lpm_slice \
+	  > $(SIGNOFF_STEPS)/lpm_slice.log 2>&1; echo $$? > $(SIGNOFF_STEPS)/lpm_slice.status
+	$(MAKE) top-final; echo $$? > $(SIGNOFF_STEPS)/top-flow.status
+	$(SIGNOFF) run signoff/pangolin_lpm.toml -j $(JOBS) --out $(SIGNOFF_OUT)/pangolin_lpm \
+	  > $(SIGNOFF_STEPS)/pangolin_lpm.log 2>&1; echo $$? > $(SIGNOFF_STEPS)/pangolin_lpm.status
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check > $(SIGNOFF_STEPS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_STEPS)/$$check.status; \
+	done
+	$(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	@status=0; \
+	for step in slice-flow top-flow; do \
+	  code=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo missing); \
+	  [ "$$code" = 0 ] && echo "PASS  $$step" || { echo "FAIL  $$step ($$code)"; status=1; }; \
+	done; \
+	for level in lpm_slice pangolin_lpm; do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/$$level.log 2>/dev/null | tail -n 1); \
+	  echo "$${verdict:-SIGNOFF missing} ($$level)"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  code=$$(cat $(SIGNOFF_STEPS)/$$check.status 2>/dev/null || echo missing); \
+	  [ "$$code" = 0 ] && echo "PASS  $$check" || { echo "FAIL  $$check ($$code)"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

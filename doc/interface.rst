@@ -691,8 +691,9 @@ Table read of a word under a write           Accesses run one at a time in ring 
                                              write to its word. A read returns the word as it is in its read cycle
 Tag SRAM write and read                      One write (TCAM pairing) and one read (merge) per cycle. A slot is read
                                              at least 2 cycles after it is written, because its result waits for the
-                                             slot's flag, which is set with the write. A slot is freed as its result
-                                             leaves and is written again at least 10 cycles after it is reallocated
+                                             slot's flag, which is set with the write. A slot is freed in the cycle
+                                             after its result leaves and is written again at least 10 cycles after it
+                                             is reallocated
 Lookups to one slice                         The spine sends a request only with a dispatch credit (4 per slice), so
                                              the slice input queue never overflows
 Finished walks in one slice                  The slice sends a result only with a result credit (4 per slice), oldest
@@ -815,7 +816,8 @@ T+1  ``u_slice_s.u_input_queue.arrival_valid``          Slice input register
 T+2  ``u_slice_s.u_input_queue.count``                  Entry written in the input queue
 T+3  ``u_slice_s.u_input_queue.credit``                 Entry given to a context, credit sent
 T+4  ``g_port[s].u_port.credit_return``                 Spine register next to the slice
-T+5  ``g_request[s].u_queue.credits``                   Credit counted
+T+5  ``g_request[s].u_queue.credits``,                  Credit counted
+     ``g_request[s].u_queue.dispatch_valid``
 T+6  ``g_port[s].u_port.disp_valid``                    Returned credit spent
 ==== ================================================== =====================================
 
@@ -862,7 +864,8 @@ P+2     ``u_result_path.stage4_valid``                Tag SRAM word registered
 P+3     ``u_result_path.rs_valid``                    Result on the port
 P+4     action stage                                  Result sampled
 P+4+a   ``u_result_path.credit_in``                   Credit sampled
-P+5+a   ``u_result_path.credits``                     Credit counted
+P+5+a   ``u_result_path.credits``,                    Credit counted
+        ``u_result_path.credits_left``
 P+6+a   ``u_result_path.stage2_valid``                Returned credit spent
 ======= ============================================= =====================================
 

@@ -115,7 +115,12 @@ its spine result queue until the flag of its slot is set, which at full depth
 has happened long before it arrives. The tag SRAM word is registered before
 the merge, which costs one cycle, because the macro's clock-to-output time
 leaves too little of the period for the length compare and the next-hop
-selects. A slot is freed in the cycle its result is on the port.
+selects. The oldest-first pick compares the eight queue heads in pairs a
+cycle ahead, on the stamps that the heads will hold after the edge, and
+registers the results, so the pick itself is a few gates from registers. A
+slot is freed in the cycle after its result is on the port, because the
+release crosses the spine to the slot pool through a register at the west
+end.
 
 The slots are allocated from two halves of 64, which successive lookups take
 in turn, because a search for the lowest free slot among all 128 in one cycle
@@ -332,7 +337,11 @@ own domain and into the other. No flop has an asynchronous reset, because no
 ASAP7 scan flop has one, and every flop with a reset uses it synchronously.
 The core reset is registered once more after its synchronizer and stretched
 to at least 16 cycles after ``rst_n`` rises, so that a pulse of one cycle is
-seen by the ring domain. The slices receive the core reset from the spine
+seen by the ring domain. Every unit of the spine loads its own copy of that
+register from the same term, on the ungated clock, so each clock gate enable
+takes the reset from a register beside it. The copies carry a keep attribute,
+because synthesis would otherwise merge them into one register that drives
+the whole spine. The slices receive the core reset from the spine
 and register it again. The crossing FIFOs are held in reset from either
 reset until each half has seen the other's hold through a request and
 acknowledge handshake, so both halves empty together and restart together.
@@ -351,7 +360,12 @@ table port and BIST. Behind the root gate every unit has its own gate, each
 context entry group is clocked only when written, and each data register is
 clocked only when its valid is loaded. The reset is part of every gate's
 enable, so every flop sees the reset. The top gates its registers the same
-way.
+way, except where an enable would come from across the spine or from a port
+input late in the cycle. Those registers run on the ungated clock: the reset
+copies, the dispatch valid and credit counter of each request queue, the
+slot pool's release register, the result age stamp, the pairwise age bits of
+the pick, the result port credit input, the TCAM result valid, the BIST
+sequence and the error register.
 
 Every SRAM enable is asserted only in a cycle in which the SRAM reads or
 writes. The SRAM wrapper gates the macro clock with the same enable and
@@ -360,7 +374,9 @@ write and read clocks are gated separately by their own enables.
 
 At least 95% of flops must be behind clock gates. By the RTL's count the
 ungated flops in a slice are the reset register, the three input valid
-registers and the three-bit credit counter, 7 of 3,591.
+registers and the three-bit credit counter, 7 of 3,591. The placed top has
+235 of its 5,927 flops ungated (96.0% behind gates), most of them in the
+synchronizers, the crossing pointers and the registers listed above.
 
 7.3 Scan
 --------
@@ -380,7 +396,7 @@ top figures are counted on the RTL with yosys before synthesis.
 Part                             Flops        Chains
 ================================ ============ ==============
 Slice                            3,591        10
-Top, core domain                 about 4,930  13
+Top, core domain                 about 5,010  13
 Top, ring domain                 about 920    3
 ================================ ============ ==============
 
@@ -517,7 +533,7 @@ Budget                 Value
 ====================== ============================================================================
 Instances              Slice 24,000 (sign-off ceiling 48,000), top 12,000 (ceiling 24,000),
                        block 8 x 24,000 + 12,000 = 204,000
-Flops                  Slice 3,591 and top about 5,850 (section 7.3), about 34,600 in the block
+Flops                  Slice 3,591 and top about 5,930 (section 7.3), about 34,700 in the block
 Clock gating           At least 95% of flops behind gates
 Period                 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV
 SRAM timing            Clock to output 218 ps and setup 50 ps in the typical view, derated by

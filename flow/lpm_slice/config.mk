@@ -126,5 +126,8 @@ export SLICE_SDC              = $(PROJECT_ROOT)/constraints/lpm_slice.sdc
 # Timing repair
 # ============================================================================
 
-export HOLD_SLACK_MARGIN = 10
+# Setup keeps a margin through the tree and global route, because the
+# first detailed route (run 22) lost 46 ps against its global route.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT   = 100

@@ -10,6 +10,7 @@
 # macros within about 20 ps of the registers' mean at both corners. A
 # buffer at the macro pin itself made the clock earlier, not later.
 set index 0
+set sram_gates {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
     set driver ""
     foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
@@ -18,6 +19,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
     if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
         utl::error FLW 961 "cts: [get_full_name $pin] is not driven by a clock gate"
     }
+    lappend sram_gates $driver
     set gate_clock [sta::find_pin "[$driver getName]/CLK"]
     set box [$driver getBBox]
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $gate_clock \
@@ -27,11 +29,59 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 utl::info FLW 960 "cts: $index SRAM clock gates delayed by one tree buffer"
 
+# Clock gates behind an input port
+# The dispatch and configuration input registers are gated by their port's
+# own valid bit. The tree clocks those gates about 130 ps ahead of the
+# registers, and the port budget counts from the registers' mean arrival,
+# so the configuration gate's enable missed by 22 ps at global route
+# (run 23). Two tree buffers ahead of each such gate clock it, and its
+# registers, about 50 ps later.
+proc port_reaches {net depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[port_reaches [$input getNet] [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+set port_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    if {[$enable getNet] eq "NULL" || ![port_reaches [$enable getNet] 4]} continue
+    set box [$inst getBBox]
+    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    foreach stage {0 1} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta::find_pin "[$inst getName]/CLK"] \
+            -location $location -buffer_name port_gate_clkbuf_${port_gates}_$stage \
+            -net_name port_gate_clk_${port_gates}_$stage
+    }
+    utl::info FLW 962 "cts: [$inst getName] is enabled from a port, clocked two buffers later"
+    incr port_gates
+}
+
 # Constraints against the tree
 # The port delays count from the mean clock arrival at the registers, which
 # is known only now, so the slice SDC is read again.
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# SRAM clock gates
+# An ICGx1 drove the macro's clock pin with a 400 ps slew at SS (run 22,
+# against 320 ps), so each macro gate is four times as strong.
+foreach gate $sram_gates {
+    replace_cell [$gate getName] [string map {ICGx1_ ICGx4_} [[$gate getMaster] getName]]
+}
 estimate_parasitics -placement
 
 # Setup and hold

@@ -23,7 +23,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_SRAMS = fakeram_256x64 fakeram7_256x32 fakeram_256x128
 
-.PHONY: slice-views slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final \
+.PHONY: slice-views slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-eco slice-final \
         slice-clock-report slice-abstract slice-ci slice-checks slice-targets
 
 # ============================================================================
@@ -72,7 +72,19 @@ slice-clock-report:
 slice-route: slice-cts
 	$(SLICE_ORFS) route
 
-slice-final: slice-route
+# The ECO swaps threshold-voltage flavours on the extracted routed database,
+# which needs no new wires. It reads 5_3_fillcell.odb, and its result
+# replaces 5_route.odb for the finish stage.
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_SCRIPTS)/eco_vt_swap.tcl
+	ECO_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $@ $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc
+
+slice-eco: slice-route $(SLICE_RESULTS)/5_4_eco.odb
+
+slice-final: slice-eco
 	$(SLICE_ORFS) finish
 
 # ============================================================================

@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   SLICE_ABSTRACT_DIR=$(TOP_SLICE_VIEWS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-final
 
 # ----------------------------------------------------------------------------
 # Tag SRAM view
@@ -56,7 +56,19 @@ top-cts:
 top-route:
 	$(TOP_ORFS) route
 
-top-final:
+# The ECO swaps threshold-voltage flavours on the extracted routed database,
+# which needs no new wires. It reads 5_3_fillcell.odb, and its result
+# replaces 5_route.odb for the finish stage.
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl
+	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $@ $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
+top-eco: top-route $(TOP_RESULTS)/5_4_eco.odb
+
+top-final: top-eco
 	$(TOP_ORFS) finish
 
 # ----------------------------------------------------------------------------

@@ -42,6 +42,27 @@ proc scan_nearest {members x y} {
     return $best
 }
 
+# A scan flop never meets a port directly: it gets a buffer beside the
+# pin, as every other port has from the flow. For scan_in, only the chain's
+# first SI moves behind the buffer.
+proc scan_port_buffer {term net name {si ""}} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[scan_location $term]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block "${name}_net"]
+    if {$si ne ""} {
+        $si disconnect
+        $si connect $inner
+    } else {
+        $term disconnect
+        $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+}
+
 proc scan_clock_net {inst} {
     set net [[$inst findITerm CLK] getNet]
     return [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -183,7 +204,10 @@ foreach clock_name [lsort -unique $chain_clocks] {
             set in_net [odb::dbNet_create $block "scan_in_$index"]
             $in_term connect $in_net
         }
-        [[lindex $order 0] findITerm SI] connect $in_net
+        set first_si [[lindex $order 0] findITerm SI]
+        if {[$first_si getNet] ne "NULL"} { $first_si disconnect }
+        $first_si connect $in_net
+        scan_port_buffer $in_term $in_net "scan_in_buffer_$index" $first_si
 
         # QN to the next SI
         for {set position 1} {$position < [llength $order]} {incr position} {
@@ -220,6 +244,9 @@ foreach clock_name [lsort -unique $chain_clocks] {
             }
         }
         $load connect $last_net
+        if {$load eq $out_term} {
+            scan_port_buffer $out_term $last_net "scan_out_buffer_$index"
+        }
 
         lappend report [format "chain %2d  %-10s %4d flops  first %s  last %s" $index $clock_name \
             [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -11,6 +11,7 @@ module lpm_decode_lane #(
 
   // Grant cycle
   input  logic [CONTEXTS-1:0] grant,
+  input  logic                grant_valid,
   input  logic [2:0]          grant_bits,
   input  logic                grant_last,
 
@@ -35,7 +36,7 @@ module lpm_decode_lane #(
 
   lpm_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (reset | (|grant) | (|select)),
+    .enable      (reset | grant_valid | (|select)),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );

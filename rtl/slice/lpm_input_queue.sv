@@ -111,14 +111,23 @@ module lpm_input_queue (
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
+
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
 
   no_overflow: assert property (
-    @(posedge slice_clk) disable iff (reset)
+    @(posedge slice_clk) disable iff (reset || !checking)
     !(arrival_valid && !pop && count == 3'd4)
   );
 
   pop_from_head: assert property (
-    @(posedge slice_clk) disable iff (reset)
+    @(posedge slice_clk) disable iff (reset || !checking)
     !pop || head_valid
   );
 

@@ -11,6 +11,7 @@ module lpm_leaf_match #(
 
   // Grant cycle
   input  logic [CONTEXTS-1:0] grant,
+  input  logic                grant_valid,
 
   // Read cycle
   input  logic [127:0]        read_data,
@@ -33,7 +34,7 @@ module lpm_leaf_match #(
 
   lpm_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (reset | (|grant) | (|read_select) | (|select)),
+    .enable      (reset | grant_valid | (|read_select) | (|select)),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

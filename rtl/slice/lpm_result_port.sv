@@ -83,9 +83,18 @@ module lpm_result_port (
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
+
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
 
   credit_bound: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checking)
     credits <= CREDITS
   );
 

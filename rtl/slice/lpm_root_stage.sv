@@ -11,6 +11,7 @@ module lpm_root_stage #(
 
   // Grant cycle
   input  logic [CONTEXTS-1:0] grant,
+  input  logic                grant_valid,
   input  logic [20:0]         grant_residue,
 
   // Read cycle
@@ -29,7 +30,7 @@ module lpm_root_stage #(
 
   lpm_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (reset | (|grant) | (|select)),
+    .enable      (reset | grant_valid | (|select)),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );

@@ -91,16 +91,25 @@ module lpm_scheduler #(
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
+
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
 
   for (genvar m = 0; m < 6; m++) begin : g_check
     grant_one_hot: assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset || !checking)
       ((grant[m] & (grant[m] - 1'b1)) == '0) && (grant_any[m] == (|grant[m]))
     );
   end
 
   send_one_hot: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checking)
     (send & (send - 1'b1)) == '0
   );
 

@@ -7,7 +7,7 @@ module lpm_bist_ctrl
 (
   input  logic                      clk,
   input  logic                      scan_en,
-  input  logic                      core_reset,
+  input  logic                      core_reset_request,
 
   // Request and drain
   input  logic                      request,
@@ -36,11 +36,23 @@ module lpm_bist_ctrl
   input  logic [63:0]               sram_read_data
 );
 
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
+
   // The slices report a finished march from registers a few cycles after they
   // receive BIST_START, so done is ignored for the first 16 cycles.
   localparam logic [3:0] GUARD_CYCLES = 4'd15;
 
-  logic       control_clk;
   logic       march_clk;
   logic       running;
   logic [3:0] guard;
@@ -66,14 +78,9 @@ module lpm_bist_ctrl
   // Sequence
   // ==========================================================================
 
-  lpm_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (request || state == BIST_DRAINING || running || core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk) begin
+  // The sequence runs on the free-running clock, because the request is
+  // decoded in the configuration engine, which stands apart from this unit.
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       state           <= BIST_IDLE;
       guard           <= '0;

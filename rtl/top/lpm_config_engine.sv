@@ -7,7 +7,7 @@ module lpm_config_engine
 (
   input  logic                           clk,
   input  logic                           scan_en,
-  input  logic                           core_reset,
+  input  logic                           core_reset_request,
   input  logic                           crossing_reset,
 
   // Request crossing, read side
@@ -45,6 +45,19 @@ module lpm_config_engine
   input  logic                           bad_frame_toggle,
   input  logic                           overrun_toggle
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -127,9 +140,11 @@ module lpm_config_engine
     .gated_clk   (reply_clk)
   );
 
+  // The reply word is clocked through the whole access rather than by the
+  // slices' valids, which come from across the block.
   lpm_clock_gate u_reply_data_gate (
     .clk         (clk),
-    .enable      (|rsp_valid || core_reset),
+    .enable      (table_pending || core_reset),
     .test_enable (scan_en),
     .gated_clk   (reply_data_clk)
   );
@@ -436,7 +451,6 @@ module lpm_config_engine
   // Ring events arrive as toggles. Their last seen value follows the toggles
   // without raising errors while the crossing is held, which covers a ring
   // reset clearing them.
-  logic       error_clk;
   logic       seen_clk;
   logic [1:0] ring_toggles;
   logic [1:0] seen_toggles;
@@ -472,14 +486,9 @@ module lpm_config_engine
 
   assign error_clear = execute_write && register_address == REG_ERROR ? word[0][5:0] : '0;
 
-  lpm_clock_gate u_error_gate (
-    .clk         (clk),
-    .enable      (error_set != '0 || error_clear != '0 || core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (error_clk)
-  );
-
-  always_ff @(posedge error_clk) begin
+  // The error sources stand across the spine, so the error register runs on
+  // the free-running clock.
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       error <= '0;
     end else begin

@@ -7,7 +7,7 @@ module lpm_intake
 (
   input  logic                     clk,
   input  logic                     scan_en,
-  input  logic                     core_reset,
+  input  logic                     core_reset_request,
 
   // Lookup port
   input  logic                     lk_valid,
@@ -32,6 +32,19 @@ module lpm_intake
   output logic [SLOT_BITS-1:0]     key_slot,
   output logic [15:0]              key_tag
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
 
   // ==========================================================================
   // Input register

@@ -7,7 +7,7 @@ module lpm_request_queue
 (
   input  logic                     clk,
   input  logic                     scan_en,
-  input  logic                     core_reset,
+  input  logic                     core_reset_request,
 
   input  logic                     write,
   input  logic [DISPATCH_BITS-1:0] write_data,
@@ -19,6 +19,19 @@ module lpm_request_queue
   output logic [DISPATCH_BITS-1:0] dispatch_data
 );
 
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
+
   localparam logic [2:0] CREDITS = 3'd4;
 
   logic [1:0]               count;
@@ -29,8 +42,7 @@ module lpm_request_queue
   logic                     load_head;
   logic                     load_tail;
 
-  assign dispatch_valid = count != '0 && credits != '0;
-  assign dispatch_data  = head;
+  assign dispatch_data = head;
 
   assign fill      = count - 2'(dispatch_valid);
   assign load_head = (write && fill == 2'd0) || (dispatch_valid && count == 2'd2);
@@ -52,7 +64,7 @@ module lpm_request_queue
   logic [2:0] credits_1;
   logic [2:0] credits_2;
 
-  assign dispatch_1  = count != '0 && credits != '0;
+  assign dispatch_1  = dispatch_valid;
   assign occupancy_1 = 3'(count) + 3'(write) - 3'(dispatch_1);
   assign credits_1   = credits - 3'(dispatch_1);
 
@@ -75,7 +87,7 @@ module lpm_request_queue
 
   lpm_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (write || dispatch_valid || credit_return || core_reset),
+    .enable      (write || dispatch_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -94,13 +106,30 @@ module lpm_request_queue
     .gated_clk   (tail_clk)
   );
 
+  logic [1:0] count_next;
+  logic [2:0] credits_next;
+
+  assign count_next   = count + 2'(write) - 2'(dispatch_valid);
+  assign credits_next = credits - 3'(dispatch_valid) + 3'(credit_return);
+
   always_ff @(posedge control_clk) begin
     if (core_reset) begin
-      count   <= '0;
-      credits <= CREDITS;
+      count <= '0;
     end else begin
-      count   <= count + 2'(write) - 2'(dispatch_valid);
-      credits <= credits - 3'(dispatch_valid) + 3'(credit_return);
+      count <= count_next;
+    end
+  end
+
+  // Credits come back from the far slice port, so the credit counter and the
+  // dispatch valid run on the free-running clock. dispatch_valid is
+  // registered, because it drives the gates next to the slice.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      credits        <= CREDITS;
+      dispatch_valid <= 1'b0;
+    end else begin
+      credits        <= credits_next;
+      dispatch_valid <= count_next != '0 && credits_next != '0;
     end
   end
 
@@ -119,11 +148,20 @@ module lpm_request_queue
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
 
-  assert property (@(posedge clk) disable iff (core_reset) !write || fill != 2'd2)
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || !checking) !write || fill != 2'd2)
     else $error("request queue overflow");
 
-  assert property (@(posedge clk) disable iff (core_reset) !credit_return || credits != CREDITS || dispatch_valid)
+  assert property (@(posedge clk) disable iff (core_reset || !checking) !credit_return || credits != CREDITS || dispatch_valid)
     else $error("dispatch credit returned beyond the slice queue depth");
 
 endmodule

@@ -9,6 +9,7 @@ module lpm_reset_ctrl (
   input  logic ring_rst_n,
   input  logic ring_response_active,
   output logic core_reset,
+  output logic core_reset_request,
   output logic core_crossing_reset,
   output logic ring_reset,
   output logic ring_crossing_reset,
@@ -56,8 +57,13 @@ module lpm_reset_ctrl (
     end
   end
 
+  // Every unit registers the request into its own copy of core_reset, so
+  // each copy carries keep to stop synthesis merging them.
+  assign core_reset_request = !rst_sync_n || stretch_count != '0;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    core_reset <= !rst_sync_n || stretch_count != '0;
+    core_reset <= core_reset_request;
   end
 
   // Crossing handshake, core half

@@ -7,15 +7,15 @@ module lpm_result_path
 (
   input  logic                                   clk,
   input  logic                                   scan_en,
-  input  logic                                   core_reset,
+  input  logic                                   core_reset_request,
 
   // Queue arrivals and their age stamp
   input  logic [SLICES-1:0]                      arrivals,
   output logic [7:0]                             stamp,
 
-  // Queue heads
+  // Queue heads, and the stamps of the heads after this edge
   input  logic [SLICES-1:0]                      head_eligible,
-  input  logic [SLICES-1:0][7:0]                 head_stamp,
+  input  logic [SLICES-1:0][7:0]                 next_head_stamp,
   input  logic [SLICES-1:0][SLICE_RES_BITS-1:0]  head_data,
   output logic [SLICES-1:0]                      pop,
 
@@ -39,6 +39,19 @@ module lpm_result_path
   output logic                                   depth_event
 );
 
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
+
   localparam logic [4:0] PORT_CREDITS = 5'd16;
 
   // ==========================================================================
@@ -47,21 +60,14 @@ module lpm_result_path
 
   // The stamp advances only in cycles with an arrival. Every queued result
   // leaves within far fewer than 128 such cycles, so an eight-bit stamp
-  // compared modulo 256 orders any two heads correctly.
-  logic stamp_clk;
-
-  lpm_clock_gate u_stamp_gate (
-    .clk         (clk),
-    .enable      (|arrivals || core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (stamp_clk)
-  );
-
-  always_ff @(posedge stamp_clk) begin
+  // compared modulo 256 orders any two heads correctly. The arrivals come
+  // from every slice port along the spine, so the stamp runs on the
+  // free-running clock rather than behind a gate that they enable.
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       stamp <= '0;
     end else begin
-      stamp <= stamp + 8'd1;
+      stamp <= stamp + 8'(|arrivals);
     end
   end
 
@@ -98,18 +104,14 @@ module lpm_result_path
   // Result port credits
   // ==========================================================================
 
-  logic       credit_in_clk;
+  // The credit input register runs on the free-running clock, since
+  // rs_credit arrives late in the cycle.
   logic       credit_clk;
   logic       credit_in;
   logic [4:0] credits;
+  logic [4:0] credits_next;
+  logic       credits_left;
   logic       picked;
-
-  lpm_clock_gate u_credit_in_gate (
-    .clk         (clk),
-    .enable      (rs_credit || credit_in || core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (credit_in_clk)
-  );
 
   lpm_clock_gate u_credit_gate (
     .clk         (clk),
@@ -118,16 +120,20 @@ module lpm_result_path
     .gated_clk   (credit_clk)
   );
 
-  always_ff @(posedge credit_in_clk) begin
+  always_ff @(posedge clk) begin
     credit_in <= rs_credit && !core_reset;
   end
 
   // A credit is taken at the pick, four cycles before rs_valid
+  assign credits_next = credits - 5'(picked) + 5'(credit_in);
+
   always_ff @(posedge credit_clk) begin
     if (core_reset) begin
-      credits <= PORT_CREDITS;
+      credits      <= PORT_CREDITS;
+      credits_left <= 1'b1;
     end else begin
-      credits <= credits - 5'(picked) + 5'(credit_in);
+      credits      <= credits_next;
+      credits_left <= credits_next != '0;
     end
   end
 
@@ -135,14 +141,25 @@ module lpm_result_path
   // Oldest-first pick
   // ==========================================================================
 
+  // Each pair of heads is compared a cycle ahead, on the stamps that the
+  // heads will hold after the edge, and the result is registered. The pick is
+  // then a few gates from registers. older is set when the head of the lower
+  // queue is the older one or ties with it, and runs on the free-running
+  // clock because heads change with arrivals from every slice port.
   logic [SLICES-1:0][SLICES-1:0] beats;
 
   for (genvar q = 0; q < SLICES; q++) begin : g_row
     for (genvar r = 0; r < SLICES; r++) begin : g_column
       if (q < r) begin : g_compare
-        assign beats[q][r] = (head_stamp[r] - head_stamp[q]) < 8'd128 || !head_eligible[r];
+        logic older;
+
+        always_ff @(posedge clk) begin
+          older <= (next_head_stamp[r] - next_head_stamp[q]) < 8'd128;
+        end
+
+        assign beats[q][r] = older || !head_eligible[r];
       end else if (q > r) begin : g_mirror
-        assign beats[q][r] = !beats[r][q] || !head_eligible[r];
+        assign beats[q][r] = !g_row[r].g_column[q].g_compare.older || !head_eligible[r];
       end else begin : g_self
         assign beats[q][r] = 1'b1;
       end
@@ -150,7 +167,7 @@ module lpm_result_path
   end
 
   for (genvar q = 0; q < SLICES; q++) begin : g_pick
-    assign pop[q] = credits != '0 && head_eligible[q] && &beats[q];
+    assign pop[q] = credits_left && head_eligible[q] && &beats[q];
   end
 
   assign picked = |pop;
@@ -343,11 +360,20 @@ module lpm_result_path
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
 
-  assert property (@(posedge clk) disable iff (core_reset) (pop & (pop - 1'b1)) == '0)
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || !checking) (pop & (pop - 1'b1)) == '0)
     else $error("more than one result queue picked");
 
-  assert property (@(posedge clk) disable iff (core_reset) credits <= PORT_CREDITS)
+  assert property (@(posedge clk) disable iff (core_reset || !checking) credits <= PORT_CREDITS)
     else $error("result port credits above the action stage depth");
 
 endmodule

@@ -7,7 +7,7 @@ module lpm_result_queue
 (
   input  logic                      clk,
   input  logic                      scan_en,
-  input  logic                      core_reset,
+  input  logic                      core_reset_request,
 
   // Arrival from the slice port
   input  logic                      arrive_valid,
@@ -22,12 +22,25 @@ module lpm_result_queue
   // Head and pick
   input  logic                      pop,
   output logic                      head_eligible,
-  output logic [7:0]                head_stamp,
+  output logic [7:0]                next_head_stamp,
   output logic [SLICE_RES_BITS-1:0] head_data,
 
   // Result credit back to the slice
   output logic                      res_credit
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
 
   localparam int DEPTH = 4;
 
@@ -42,8 +55,16 @@ module lpm_result_queue
   logic                      arrive_ready;
 
   assign head_eligible = count != '0 && entry_ready[0];
-  assign head_stamp    = entry_stamp[0];
   assign head_data     = entry_data[0];
+
+  // Stamp of the head after this edge. An arrival into an empty queue
+  // carries the current stamp.
+  logic [7:0] stamp_on_pop;
+  logic [7:0] stamp_on_hold;
+
+  assign stamp_on_pop    = count > 3'd1 ? entry_stamp[1] : arrive_stamp;
+  assign stamp_on_hold   = count != '0 ? entry_stamp[0] : arrive_stamp;
+  assign next_head_stamp = pop ? stamp_on_pop : stamp_on_hold;
 
   // ==========================================================================
   // Flag checks
@@ -151,11 +172,20 @@ module lpm_result_queue
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
 
-  assert property (@(posedge clk) disable iff (core_reset) !arrive_valid || pop || count != 3'(DEPTH))
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || !checking) !arrive_valid || pop || count != 3'(DEPTH))
     else $error("result queue overflow");
 
-  assert property (@(posedge clk) disable iff (core_reset) !pop || head_eligible)
+  assert property (@(posedge clk) disable iff (core_reset || !checking) !pop || head_eligible)
     else $error("result queue popped while not eligible");
 
 endmodule

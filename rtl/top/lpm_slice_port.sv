@@ -7,7 +7,7 @@ module lpm_slice_port
 (
   input  logic                      clk,
   input  logic                      scan_en,
-  input  logic                      core_reset,
+  input  logic                      core_reset_request,
 
   // Dispatch, from the west queue to the slice
   input  logic                      dispatch_valid,
@@ -25,6 +25,19 @@ module lpm_slice_port
   output logic                      result_valid,
   output logic [SLICE_RES_BITS-1:0] result_data
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
 
   logic dispatch_valid_clk;
   logic dispatch_data_clk;

@@ -7,7 +7,7 @@ module lpm_slot_pool
 (
   input  logic                 clk,
   input  logic                 scan_en,
-  input  logic                 core_reset,
+  input  logic                 core_reset_request,
 
   input  logic                 allocate,
   input  logic                 lk_ready,
@@ -20,6 +20,28 @@ module lpm_slot_pool
   output logic                 idle,
   output logic                 fence_pending
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
+
+  // Gate-level runs start every register at random, so the checks wait for
+  // the first reset.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
 
   // Slots form two halves of 64 (slot[6] is the half), and allocations take
   // the halves in turn. A half is therefore used at most every other cycle,
@@ -40,8 +62,24 @@ module lpm_slot_pool
   assign consume[1] = allocate && turn;
   assign candidate  = {turn, turn ? index[1] : index[0]};
 
+  // ==========================================================================
+  // Release register
+  // ==========================================================================
+
+  // The release comes from the far end of the spine, so it is registered
+  // here first and the slot is freed a cycle after its result leaves. The
+  // register runs on the free-running clock to keep the long wire off a gate
+  // enable.
+  logic                 freed_valid;
+  logic [SLOT_BITS-1:0] freed_slot;
+
+  always_ff @(posedge clk) begin
+    freed_valid <= release_valid && !core_reset;
+    freed_slot  <= release_slot;
+  end
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_release
-    assign release_onehot[i] = release_valid && release_slot == SLOT_BITS'(i);
+    assign release_onehot[i] = freed_valid && freed_slot == SLOT_BITS'(i);
   end
 
   // ==========================================================================
@@ -73,7 +111,7 @@ module lpm_slot_pool
 
     assign search       = !valid;
     assign release_half = release_onehot[HALF*h +: HALF];
-    assign release_here = release_valid && release_slot[6] == 1'(h);
+    assign release_here = freed_valid && freed_slot[6] == 1'(h);
 
     // Lowest free slot, in groups of eight
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -181,7 +219,7 @@ module lpm_slot_pool
     end
 
     // Checks
-    assert property (@(posedge clk) disable iff (core_reset) !consume[h] || valid)
+    assert property (@(posedge clk) disable iff (core_reset || !checking) !consume[h] || valid)
       else $error("slot allocated without a free candidate");
   end
 
@@ -225,26 +263,35 @@ module lpm_slot_pool
   // Fence
   // ==========================================================================
 
+  // fence_pending is the registered OR of the mask, so that the gate enable
+  // and the configuration engine see a register. Both ORs are formed before
+  // the select, because fence_snapshot comes from across the spine.
   logic             fence_clk;
   logic [SLOTS-1:0] fence_mask;
+  logic             held_left;
+  logic             mask_left;
+
+  assign held_left = |(held & ~release_onehot);
+  assign mask_left = |(fence_mask & ~release_onehot);
 
   lpm_clock_gate u_fence_gate (
     .clk         (clk),
-    .enable      (fence_snapshot || (release_valid && fence_pending) || core_reset),
+    .enable      (fence_snapshot || (freed_valid && fence_pending) || core_reset),
     .test_enable (scan_en),
     .gated_clk   (fence_clk)
   );
 
   always_ff @(posedge fence_clk) begin
     if (core_reset) begin
-      fence_mask <= '0;
+      fence_mask    <= '0;
+      fence_pending <= 1'b0;
     end else if (fence_snapshot) begin
-      fence_mask <= held & ~release_onehot;
+      fence_mask    <= held & ~release_onehot;
+      fence_pending <= held_left;
     end else begin
-      fence_mask <= fence_mask & ~release_onehot;
+      fence_mask    <= fence_mask & ~release_onehot;
+      fence_pending <= mask_left;
     end
   end
-
-  assign fence_pending = |fence_mask;
 
 endmodule

@@ -7,7 +7,7 @@ module lpm_tcam_pair
 (
   input  logic                     clk,
   input  logic                     scan_en,
-  input  logic                     core_reset,
+  input  logic                     core_reset_request,
 
   // Lookup whose key is on tc_key this cycle
   input  logic                     key_valid,
@@ -27,6 +27,19 @@ module lpm_tcam_pair
   output logic                     extra_event,
   output logic                     busy
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Copy of the core reset register beside this unit's gates, on the
+  // free-running clock. Without keep, synthesis merges the copies.
+  logic core_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_request;
+  end
 
   // The result is on the port eight cycles after the key, and one more cycle
   // in its input register, so nine stages bring the tag level with it.
@@ -83,26 +96,22 @@ module lpm_tcam_pair
   // Result register
   // ==========================================================================
 
-  logic                     result_valid_clk;
+  // tc_result_valid arrives late in the cycle, so its register runs on the
+  // free-running clock. The data register is opened by the delay line in the
+  // cycle a result is due, since a result at any other time is only counted
+  // as an error and never written.
   logic                     result_data_clk;
   logic                     result_valid;
   logic [TCAM_RES_BITS-1:0] result;
 
-  lpm_clock_gate u_result_valid_gate (
-    .clk         (clk),
-    .enable      (tc_result_valid || result_valid || core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (result_valid_clk)
-  );
-
   lpm_clock_gate u_result_data_gate (
     .clk         (clk),
-    .enable      (tc_result_valid || core_reset),
+    .enable      (stage_valid[STAGES-1] || core_reset),
     .test_enable (scan_en),
     .gated_clk   (result_data_clk)
   );
 
-  always_ff @(posedge result_valid_clk) begin
+  always_ff @(posedge clk) begin
     result_valid <= tc_result_valid && !core_reset;
   end
 

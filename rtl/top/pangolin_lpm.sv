@@ -41,6 +41,7 @@ module pangolin_lpm
   // ==========================================================================
 
   logic core_reset;
+  logic core_reset_request;
   logic core_crossing_reset;
   logic ring_reset;
   logic ring_crossing_reset;
@@ -55,6 +56,7 @@ module pangolin_lpm
     .ring_rst_n            (ring_rst_n),
     .ring_response_active  (ring_response_active),
     .core_reset            (core_reset),
+    .core_reset_request    (core_reset_request),
     .core_crossing_reset   (core_crossing_reset),
     .ring_reset            (ring_reset),
     .ring_crossing_reset   (ring_crossing_reset),
@@ -87,39 +89,39 @@ module pangolin_lpm
   assign bist_block = bist_state == BIST_DRAINING || bist_state == BIST_RUNNING;
 
   lpm_intake u_intake (
-    .clk             (clk),
-    .scan_en         (scan_en),
-    .core_reset      (core_reset),
-    .lk_valid        (lk_valid),
-    .lk_data         (lk_data),
-    .lk_ready        (lk_ready),
-    .hash_key        (hash_key),
-    .bist_block      (bist_block),
-    .slots_room      (slots_room),
-    .slot_candidate  (slot_candidate),
-    .queue_safe      (queue_safe),
-    .request_valid   (request_valid),
-    .request_target  (request_target),
-    .request_data    (request_data),
-    .tc_key_valid    (tc_key_valid),
-    .tc_key          (tc_key),
-    .key_slot        (key_slot),
-    .key_tag         (key_tag)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .core_reset_request (core_reset_request),
+    .lk_valid           (lk_valid),
+    .lk_data            (lk_data),
+    .lk_ready           (lk_ready),
+    .hash_key           (hash_key),
+    .bist_block         (bist_block),
+    .slots_room         (slots_room),
+    .slot_candidate     (slot_candidate),
+    .queue_safe         (queue_safe),
+    .request_valid      (request_valid),
+    .request_target     (request_target),
+    .request_data       (request_data),
+    .tc_key_valid       (tc_key_valid),
+    .tc_key             (tc_key),
+    .key_slot           (key_slot),
+    .key_tag            (key_tag)
   );
 
   lpm_slot_pool u_slot_pool (
-    .clk             (clk),
-    .scan_en         (scan_en),
-    .core_reset      (core_reset),
-    .allocate        (request_valid),
-    .lk_ready        (lk_ready),
-    .release_valid   (release_valid),
-    .release_slot    (release_slot),
-    .fence_snapshot  (fence_snapshot),
-    .candidate       (slot_candidate),
-    .room            (slots_room),
-    .idle            (slots_idle),
-    .fence_pending   (fence_pending)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .core_reset_request (core_reset_request),
+    .allocate           (request_valid),
+    .lk_ready           (lk_ready),
+    .release_valid      (release_valid),
+    .release_slot       (release_slot),
+    .fence_snapshot     (fence_snapshot),
+    .candidate          (slot_candidate),
+    .room               (slots_room),
+    .idle               (slots_idle),
+    .fence_pending      (fence_pending)
   );
 
   // ==========================================================================
@@ -140,34 +142,34 @@ module pangolin_lpm
 
   for (genvar s = 0; s < SLICES; s++) begin : g_request
     lpm_request_queue u_queue (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .core_reset     (core_reset),
-      .write          (request_target[s]),
-      .write_data     (request_data),
-      .lk_ready       (lk_ready),
-      .safe           (queue_safe[s]),
-      .credit_return  (credit_return[s]),
-      .dispatch_valid (dispatch_valid[s]),
-      .dispatch_data  (dispatch_data[s])
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .core_reset_request (core_reset_request),
+      .write              (request_target[s]),
+      .write_data         (request_data),
+      .lk_ready           (lk_ready),
+      .safe               (queue_safe[s]),
+      .credit_return      (credit_return[s]),
+      .dispatch_valid     (dispatch_valid[s]),
+      .dispatch_data      (dispatch_data[s])
     );
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_port
     lpm_slice_port u_port (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .core_reset     (core_reset),
-      .dispatch_valid (dispatch_valid[s]),
-      .dispatch_data  (dispatch_data[s]),
-      .disp_valid     (disp_valid[s]),
-      .disp_data      (disp_data[s]),
-      .disp_credit    (disp_credit[s]),
-      .credit_return  (credit_return[s]),
-      .res_valid      (res_valid[s]),
-      .res_data       (res_data[s]),
-      .result_valid   (result_valid[s]),
-      .result_data    (result_data[s])
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .core_reset_request (core_reset_request),
+      .dispatch_valid     (dispatch_valid[s]),
+      .dispatch_data      (dispatch_data[s]),
+      .disp_valid         (disp_valid[s]),
+      .disp_data          (disp_data[s]),
+      .disp_credit        (disp_credit[s]),
+      .credit_return      (credit_return[s]),
+      .res_valid          (res_valid[s]),
+      .res_data           (res_data[s]),
+      .result_valid       (result_valid[s]),
+      .result_data        (result_data[s])
     );
   end
 
@@ -366,20 +368,20 @@ module pangolin_lpm
   logic                 tcam_busy;
 
   lpm_tcam_pair u_tcam_pair (
-    .clk             (clk),
-    .scan_en         (scan_en),
-    .core_reset      (core_reset),
-    .key_valid       (tc_key_valid),
-    .key_slot        (key_slot),
-    .key_tag         (key_tag),
-    .tc_result_valid (tc_result_valid),
-    .tc_result       (tc_result),
-    .write_valid     (tag_write_valid),
-    .write_slot      (tag_write_slot),
-    .write_data      (tag_write_data),
-    .missing_event   (tcam_missing_event),
-    .extra_event     (tcam_extra_event),
-    .busy            (tcam_busy)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .core_reset_request (core_reset_request),
+    .key_valid          (tc_key_valid),
+    .key_slot           (key_slot),
+    .key_tag            (key_tag),
+    .tc_result_valid    (tc_result_valid),
+    .tc_result          (tc_result),
+    .write_valid        (tag_write_valid),
+    .write_slot         (tag_write_slot),
+    .write_data         (tag_write_data),
+    .missing_event      (tcam_missing_event),
+    .extra_event        (tcam_extra_event),
+    .busy               (tcam_busy)
   );
 
   // ==========================================================================
@@ -389,7 +391,7 @@ module pangolin_lpm
   logic [7:0]                             stamp;
   logic [SLOTS-1:0]                       slot_flags;
   logic [SLICES-1:0]                      head_eligible;
-  logic [SLICES-1:0][7:0]                 head_stamp;
+  logic [SLICES-1:0][7:0]                 next_head_stamp;
   logic [SLICES-1:0][SLICE_RES_BITS-1:0]  head_data;
   logic [SLICES-1:0]                      pop;
   logic                                   tag_read_valid;
@@ -399,45 +401,45 @@ module pangolin_lpm
 
   for (genvar s = 0; s < SLICES; s++) begin : g_result
     lpm_result_queue u_queue (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .core_reset     (core_reset),
-      .arrive_valid   (result_valid[s]),
-      .arrive_data    (result_data[s]),
-      .arrive_stamp   (stamp),
-      .slot_flags     (slot_flags),
-      .flag_set_valid (tag_write_valid),
-      .flag_set_slot  (tag_write_slot),
-      .pop            (pop[s]),
-      .head_eligible  (head_eligible[s]),
-      .head_stamp     (head_stamp[s]),
-      .head_data      (head_data[s]),
-      .res_credit     (res_credit[s])
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .core_reset_request (core_reset_request),
+      .arrive_valid       (result_valid[s]),
+      .arrive_data        (result_data[s]),
+      .arrive_stamp       (stamp),
+      .slot_flags         (slot_flags),
+      .flag_set_valid     (tag_write_valid),
+      .flag_set_slot      (tag_write_slot),
+      .pop                (pop[s]),
+      .head_eligible      (head_eligible[s]),
+      .next_head_stamp    (next_head_stamp[s]),
+      .head_data          (head_data[s]),
+      .res_credit         (res_credit[s])
     );
   end
 
   lpm_result_path u_result_path (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .core_reset     (core_reset),
-    .arrivals       (result_valid),
-    .stamp          (stamp),
-    .head_eligible  (head_eligible),
-    .head_stamp     (head_stamp),
-    .head_data      (head_data),
-    .pop            (pop),
-    .flag_set_valid (tag_write_valid),
-    .flag_set_slot  (tag_write_slot),
-    .slot_flags     (slot_flags),
-    .tag_read_valid (tag_read_valid),
-    .tag_read_slot  (tag_read_slot),
-    .tag_read_data  (tag_read_data[44:0]),
-    .rs_credit      (rs_credit),
-    .rs_valid       (rs_valid),
-    .rs_data        (rs_data),
-    .release_valid  (release_valid),
-    .release_slot   (release_slot),
-    .depth_event    (depth_event)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .core_reset_request (core_reset_request),
+    .arrivals           (result_valid),
+    .stamp              (stamp),
+    .head_eligible      (head_eligible),
+    .next_head_stamp    (next_head_stamp),
+    .head_data          (head_data),
+    .pop                (pop),
+    .flag_set_valid     (tag_write_valid),
+    .flag_set_slot      (tag_write_slot),
+    .slot_flags         (slot_flags),
+    .tag_read_valid     (tag_read_valid),
+    .tag_read_slot      (tag_read_slot),
+    .tag_read_data      (tag_read_data[44:0]),
+    .rs_credit          (rs_credit),
+    .rs_valid           (rs_valid),
+    .rs_data            (rs_data),
+    .release_valid      (release_valid),
+    .release_slot       (release_slot),
+    .depth_event        (depth_event)
   );
 
   // ==========================================================================
@@ -461,7 +463,7 @@ module pangolin_lpm
   lpm_bist_ctrl u_bist (
     .clk                (clk),
     .scan_en            (scan_en),
-    .core_reset         (core_reset),
+    .core_reset_request (core_reset_request),
     .request            (bist_request),
     .drained            (bist_drained),
     .state              (bist_state),
@@ -588,7 +590,7 @@ module pangolin_lpm
   lpm_config_engine u_config (
     .clk                (clk),
     .scan_en            (scan_en),
-    .core_reset         (core_reset),
+    .core_reset_request (core_reset_request),
     .crossing_reset     (core_crossing_reset),
     .request_valid      (request_ready),
     .request_data       (request_word),
