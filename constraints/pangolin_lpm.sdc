@@ -126,9 +126,12 @@ set_output_delay {*}$ring -max 200 $ring_scan_out
 set_output_delay {*}$ring -min 0   $ring_scan_out
 
 # scan_en is static in both modes and is timed only in the flow, which
-# leaves it free; it fans out to both clock domains.
-set_input_delay {*}$core -max 0 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# leaves it free; it fans out to both clock domains. It names the clock
+# alone: counted from the mean register arrival (about 890 ps at SS in top
+# run 17), it reached the slices' early clock pins 480 ps late and drew
+# repair onto a net that never switches in a functional cycle.
+set_input_delay -clock clk -max 0 [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

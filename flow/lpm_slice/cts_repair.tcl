@@ -1,33 +1,6 @@
 # ============================================================================
-# cts_repair.tcl : SRAM clocks, port budgets and repair on the built tree
+# cts_repair.tcl : gate clocks, port budgets and repair on the built tree
 # ============================================================================
-
-# SRAM clock pins
-# Each macro clock comes from the clock gate in its SRAM wrapper, which the
-# tree builder takes as one more sink beside the unit gates, so the macros
-# were clocked about one tree level ahead of the registers (15 ps at slow,
-# 37 ps at fast). One tree buffer ahead of each of those gates puts the
-# macros within about 20 ps of the registers' mean at both corners. A
-# buffer at the macro pin itself made the clock earlier, not later.
-set index 0
-set sram_gates {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
-    set driver ""
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
-        utl::error FLW 961 "cts: [get_full_name $pin] is not driven by a clock gate"
-    }
-    lappend sram_gates $driver
-    set gate_clock [sta::find_pin "[$driver getName]/CLK"]
-    set box [$driver getBBox]
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $gate_clock \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-        -buffer_name sram_clkbuf_$index -net_name sram_clk_$index
-    incr index
-}
-utl::info FLW 960 "cts: $index SRAM clock gates delayed by one tree buffer"
 
 # Clock gates behind an input port
 # The dispatch and configuration input registers are gated by their port's
@@ -77,11 +50,11 @@ source $::env(SLICE_SDC)
 estimate_parasitics -placement
 
 # SRAM clock gates
-# An ICGx1 drove the macro's clock pin with a 400 ps slew at SS (run 22,
-# against 320 ps), so each macro gate is four times as strong.
-foreach gate $sram_gates {
-    replace_cell [$gate getName] [string map {ICGx1_ ICGx4_} [[$gate getMaster] getName]]
-}
+# An ICGx1 drove each macro's clock pin with a 400 ps slew at SS (run 22,
+# against 320 ps), and with ICGx4 the macros were clocked 150 ps ahead of
+# the registers (run 25), which took that from every path into an SRAM.
+source [file join [file dirname [info script]] .. scripts align_macro_clocks.tcl]
+align_macro_clocks fakeram* clk ICGx4_ASAP7_75t BUFx12_ASAP7_75t_L 15.0
 estimate_parasitics -placement
 
 # Setup and hold

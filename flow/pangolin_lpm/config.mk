@@ -25,6 +25,12 @@ export ADDITIONAL_LEFS = $(SLICE_ABSTRACT_DIR)/lpm_slice.lef \
 export ADDITIONAL_LIBS = $(SLICE_ABSTRACT_DIR)/lpm_slice_slow.lib \
                          $(TAG_SRAM_LIB)
 
+# The slice's own GDS is merged into the top's. The tag SRAM has no layout
+# in the kit, so the merge is told to accept it empty.
+export SLICE_GDS      ?= $(TOP_ROOT)/build/flow/lpm_slice/results/asap7/lpm_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------

@@ -7,11 +7,11 @@
 # escaped identifier therefore becomes a plain one in a run-time copy, which
 # both the simulation and the power analysis read.
 
-if {$argc != 2} {
-  puts stderr "usage: plain_names.tcl NETLIST COPY"
+if {$argc < 2 || $argc > 3} {
+  puts stderr "usage: plain_names.tcl NETLIST COPY ?NAME_MAP?"
   exit 1
 }
-lassign $argv source_file copy_file
+lassign $argv source_file copy_file map_file
 
 set source [open $source_file r]
 set copy   [open $copy_file.tmp w]
@@ -42,5 +42,14 @@ while {[gets $source line] >= 0} {
 
 close $source
 close $copy
+
+# Name map for the parasitics, one escaped name and its plain form a line
+if {$map_file ne ""} {
+  set map [open $map_file w]
+  dict for {name escaped} $plain {
+    puts $map "[string range $escaped 1 end] $name"
+  }
+  close $map
+}
 file rename -force $copy_file.tmp $copy_file
 puts "plain_names: [dict size $plain] escaped names made plain in [file tail $copy_file]"

@@ -26,6 +26,14 @@ proc read_lines {file} {
   return $text
 }
 
+proc figure {report file name} {
+  if {![regexp -line "^$name\\s+(\\S+)" $report -> value] || ![string is double -strict $value]} {
+    puts stderr "power_ratios: ERROR no $name in $file"
+    exit 1
+  }
+  return $value
+}
+
 foreach run {workload idle quarter} {
   set log [read_lines $work_dir/$run.log]
   foreach edge {start end} {
@@ -36,19 +44,31 @@ foreach run {workload idle quarter} {
     dict set window $run $edge $value
   }
 
-  set report [read_lines $work_dir/$run.power]
+  set file $work_dir/$run.power
+  set report [read_lines $file]
   set cells 0.0
   foreach group {sequential combinational clock} {
-    if {![regexp -line "^$group\\s+(\\S+)" $report -> watts] || ![string is double -strict $watts]} {
-      puts stderr "power_ratios: ERROR no $group power in $work_dir/$run.power"
-      exit 1
-    }
-    set cells [expr {$cells + $watts}]
+    set cells [expr {$cells + [figure $report $file $group]}]
   }
-  dict set power $run [expr {$cells * 1e3}]
+  dict set power $run total [expr {$cells * 1e3}]
+  dict set power $run slice [expr {[figure $report $file slice_cells] * 1e3}]
+  dict set power $run top   [expr {[figure $report $file top_cells] * 1e3}]
+  dict set power $run root  [expr {[figure $report $file clock_root] * 1e3}]
+  if {![regexp -line {^root_ports\s+(\S+)} $report -> ports]} {
+    puts stderr "power_ratios: ERROR no root_ports in $file"
+    exit 1
+  }
+  dict set root_ports $run $ports
+  foreach level {top slice} {
+    if {[regexp -line "^${level}_spef\\s+(.*)$" $report -> drivers]} {
+      dict set annotation $run $level $drivers
+    } else {
+      dict set annotation $run $level none
+    }
+  }
 }
 
-set full [dict get $power workload]
+set full [dict get $power workload total]
 if {$full <= 0.0} {
   puts stderr "power_ratios: ERROR full-load power is $full mW"
   exit 1
@@ -58,25 +78,39 @@ if {$full <= 0.0} {
 # Report
 # ============================================================================
 
+set inputs [read_lines $work_dir/inputs.txt]
+
 set channel [open $ratios_file w]
-puts $channel "Standard-cell power, typical corner, SRAM macros excluded (estimate)"
+puts $channel "Standard-cell power, typical corner, SRAM macros excluded"
 puts $channel ""
-puts $channel [format "%-10s %-16s %12s" run window_ns power_mW]
+puts -nonewline $channel $inputs
+puts $channel ""
+puts $channel [format "%-10s %-12s %10s %10s %10s %12s" run window_ns total_mW slices_mW top_mW clock_root_mW]
 foreach run {workload idle quarter} {
   set span "[dict get $window $run start]-[dict get $window $run end]"
-  puts $channel [format "%-10s %-16s %12.3f" $run $span [dict get $power $run]]
+  puts $channel [format "%-10s %-12s %10.3f %10.3f %10.3f %12.3f" $run $span \
+    [dict get $power $run total] [dict get $power $run slice] [dict get $power $run top] \
+    [dict get $power $run root]]
+}
+puts $channel ""
+foreach run {workload idle quarter} {
+  puts $channel [format "%-10s clock root stand-in: %-14s parasitics: slices %s, top %s" $run \
+    [dict get $root_ports $run] [dict get $annotation $run slice] [dict get $annotation $run top]]
 }
 puts $channel ""
 
+# Verdict on the total, with each level's own ratio for reference
 set verdict PASS
 foreach {run limit} $limits {
-  set ratio [expr {[dict get $power $run] / $full}]
+  set ratio [expr {[dict get $power $run total] / $full}]
   set result [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
   if {$result eq "FAIL"} {
     set verdict FAIL
   }
-  puts $channel [format "%-14s %6.1f%%   limit %3.0f%%   %s" "$run/full" \
-      [expr {100.0 * $ratio}] [expr {100.0 * $limit}] $result]
+  set slices [expr {100.0 * [dict get $power $run slice] / [dict get $power workload slice]}]
+  set top    [expr {100.0 * [dict get $power $run top] / [dict get $power workload top]}]
+  puts $channel [format "%-14s %6.1f%%   limit %3.0f%%   %s   (slices %.1f%%, top %.1f%%)" "$run/full" \
+      [expr {100.0 * $ratio}] [expr {100.0 * $limit}] $result $slices $top]
 }
 close $channel
 

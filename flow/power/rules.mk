@@ -5,6 +5,7 @@
 POWER_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 POWER_DIR   := $(POWER_ROOT)/flow/power
 POWER_WORK  := $(POWER_ROOT)/build/power
+POWER_JOBS  ?= 2
 
 # The synthesized netlists, as 1_synth.v where the flow writes one and else
 # as the Yosys netlist that 1_synth.odb is read from
@@ -13,18 +14,47 @@ POWER_TOP_RESULTS   := $(POWER_ROOT)/build/flow/pangolin_lpm/results/asap7/pango
 POWER_SLICE_NETLIST ?= $(or $(wildcard $(POWER_SLICE_RESULTS)/1_synth.v),$(POWER_SLICE_RESULTS)/1_2_yosys.v)
 POWER_TOP_NETLIST   ?= $(or $(wildcard $(POWER_TOP_RESULTS)/1_synth.v),$(POWER_TOP_RESULTS)/1_2_yosys.v)
 
+# Parasitics of each level, or none for pin capacitance only
+POWER_SLICE_SPEF ?= none
+POWER_TOP_SPEF   ?= none
+POWER_STAGE      ?= synthesized netlists (estimate)
+
 POWER_RUNS  := workload idle quarter
 POWER_TOP   := power_window
 POWER_SCOPE := $(POWER_TOP)/tb/dut
 POWER_SIM   := $(POWER_WORK)/obj/V$(POWER_TOP)
 
-.PHONY: power-estimate
+.PHONY: power-estimate power-final power-ratios
 
-power-estimate: $(POWER_WORK)/ratios.txt
+power-estimate: power-ratios
+
+power-ratios: $(POWER_WORK)/ratios.txt
 	cat $<
 	! grep -q FAIL $<
 
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).log $(POWER_WORK)/$(run).saif)
+
+# ============================================================================
+# Final netlists
+# ============================================================================
+
+# The same runs on the routed netlists of both levels, in a work folder of
+# their own. The final netlists carry the scan flops, which the testbench
+# holds in functional mode (scan_en low).
+POWER_FINAL_WORK          ?= $(POWER_WORK)/final
+POWER_FINAL_SLICE_NETLIST ?= $(POWER_SLICE_RESULTS)/6_final.v
+POWER_FINAL_TOP_NETLIST   ?= $(POWER_TOP_RESULTS)/6_final.v
+POWER_FINAL_SLICE_SPEF    ?= $(POWER_SLICE_RESULTS)/6_final.spef
+POWER_FINAL_TOP_SPEF      ?= $(POWER_TOP_RESULTS)/6_final.spef
+
+power-final:
+	$(MAKE) -f $(POWER_DIR)/rules.mk power-ratios \
+	  POWER_WORK=$(POWER_FINAL_WORK) \
+	  POWER_SLICE_NETLIST=$(POWER_FINAL_SLICE_NETLIST) \
+	  POWER_TOP_NETLIST=$(POWER_FINAL_TOP_NETLIST) \
+	  POWER_SLICE_SPEF=$(POWER_FINAL_SLICE_SPEF) \
+	  POWER_TOP_SPEF=$(POWER_FINAL_TOP_SPEF) \
+	  POWER_STAGE="final netlists"
 
 # ============================================================================
 # Netlists and cell models
@@ -37,13 +67,13 @@ POWER_QUIET := sed -E 's@^([ \t]*(wire|input|output|inout)[ \t].*;)[ \t]*$$@/*ve
 
 $(POWER_WORK)/slice.v: $(POWER_SLICE_NETLIST) $(POWER_DIR)/plain_names.tcl
 	mkdir -p $(POWER_WORK)
-	tclsh $(POWER_DIR)/plain_names.tcl $< $@.plain
+	tclsh $(POWER_DIR)/plain_names.tcl $< $@.plain $(POWER_WORK)/slice.names
 	$(POWER_QUIET) $@.plain > $@
 	rm $@.plain
 
 $(POWER_WORK)/top.v: $(POWER_TOP_NETLIST) $(POWER_DIR)/plain_names.tcl
 	mkdir -p $(POWER_WORK)
-	tclsh $(POWER_DIR)/plain_names.tcl $< $@.plain
+	tclsh $(POWER_DIR)/plain_names.tcl $< $@.plain $(POWER_WORK)/top.names
 	$(POWER_QUIET) $@.plain > $@
 	rm $@.plain
 
@@ -78,7 +108,7 @@ POWER_MACROS := $(wildcard $(POWER_ROOT)/models/*.v)
 $(POWER_SIM): $(POWER_BENCH) $(POWER_MACROS) $(POWER_WORK)/top.v $(POWER_WORK)/slice.v $(POWER_WORK)/cells.v
 	verilator --binary --timing -Wno-fatal --assert -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	  --trace-saif --trace-underscore --top-module $(POWER_TOP) \
-	  -Mdir $(POWER_WORK)/obj -j 4 --threads 1 \
+	  -Mdir $(POWER_WORK)/obj -j $(POWER_JOBS) --threads 1 \
 	  $(POWER_BENCH) $(POWER_WORK)/top.v $(POWER_WORK)/slice.v $(POWER_MACROS) $(POWER_WORK)/cells.v \
 	  > $(POWER_WORK)/verilator.log 2>&1 || { tail -20 $(POWER_WORK)/verilator.log; exit 1; }
 
@@ -104,15 +134,39 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/%.log $(POWER_DIR)/saif_window.tcl
 	rm -f $@.raw
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Each level's SPEF gets the plain names of its netlist copy
+POWER_SPEF_COPIES :=
+
+ifneq ($(POWER_SLICE_SPEF),none)
+POWER_SPEF_COPIES += $(POWER_WORK)/slice.spef
+$(POWER_WORK)/slice.spef: $(POWER_SLICE_SPEF) $(POWER_WORK)/slice.v $(POWER_DIR)/plain_spef.tcl
+	tclsh $(POWER_DIR)/plain_spef.tcl $(POWER_WORK)/slice.names $< $@
+endif
+
+ifneq ($(POWER_TOP_SPEF),none)
+POWER_SPEF_COPIES += $(POWER_WORK)/top.spef
+$(POWER_WORK)/top.spef: $(POWER_TOP_SPEF) $(POWER_WORK)/top.v $(POWER_DIR)/plain_spef.tcl
+	tclsh $(POWER_DIR)/plain_spef.tcl $(POWER_WORK)/top.names $< $@
+endif
+
+# ============================================================================
 # Power and ratios
 # ============================================================================
 
-$(POWER_WORK)/%.power: $(POWER_WORK)/%.saif $(POWER_WORK)/top.v $(POWER_WORK)/slice.v $(POWER_DIR)/power_report.tcl
+$(POWER_WORK)/%.power: $(POWER_WORK)/%.saif $(POWER_WORK)/top.v $(POWER_WORK)/slice.v $(POWER_SPEF_COPIES) $(POWER_DIR)/power_report.tcl
 	POWER_NETLISTS="$(POWER_WORK)/top.v $(POWER_WORK)/slice.v" POWER_SAIF=$< \
 	  POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@.tmp \
+	  POWER_SLICE_SPEF=$(filter %/slice.spef,$(POWER_SPEF_COPIES)) \
+	  POWER_TOP_SPEF=$(filter %/top.spef,$(POWER_SPEF_COPIES)) \
 	  sta -no_init -no_splash -exit $(POWER_DIR)/power_report.tcl > $(POWER_WORK)/$*.sta.log 2>&1; \
 	grep -q "^power_report: wrote" $(POWER_WORK)/$*.sta.log || { tail -20 $(POWER_WORK)/$*.sta.log; exit 1; }
 	mv $@.tmp $@
 
 $(POWER_WORK)/ratios.txt: $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).power) $(POWER_DIR)/power_ratios.tcl
+	printf '%-12s %s\n' stage "$(POWER_STAGE)" \
+	  slice $(POWER_SLICE_NETLIST) top $(POWER_TOP_NETLIST) \
+	  slice_spef $(POWER_SLICE_SPEF) top_spef $(POWER_TOP_SPEF) > $(POWER_WORK)/inputs.txt
 	tclsh $(POWER_DIR)/power_ratios.tcl $(POWER_WORK) $@

@@ -49,14 +49,15 @@ module lpm_regfile_128x64 (
   );
 
   // Access rules
-  write_only_when_enabled: assert property (
-    @(posedge clk) disable iff ((macro_write_enable ^ write_enable) === 1'bx)
-    !macro_write_enable || write_enable
+  // Each port clock pulses only in a cycle that uses the port.
+  write_clock_only_on_write: assert property (
+    @(posedge write_clk) disable iff (scan_en !== 1'b0 || macro_write_enable === 1'bx)
+    macro_write_enable
   );
 
-  read_only_when_enabled: assert property (
-    @(posedge clk) disable iff ((macro_read_enable ^ read_enable) === 1'bx)
-    !macro_read_enable || read_enable
+  read_clock_only_on_read: assert property (
+    @(posedge read_clk) disable iff (scan_en !== 1'b0 || macro_read_enable === 1'bx)
+    macro_read_enable
   );
 
 endmodule

@@ -45,4 +45,10 @@ module lpm_sram_256x64 (
     !(read && write)
   );
 
+  // The macro clock pulses only in a cycle that reads or writes
+  macro_clock_only_on_access: assert property (
+    @(posedge macro_clk) disable iff (scan_en !== 1'b0 || (read ^ write) === 1'bx)
+    read || write
+  );
+
 endmodule
