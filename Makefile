@@ -50,11 +50,11 @@ early: slice-gp slice-place slice-abstract top-synth
 
 include flow/lpm_slice/rules.mk
 include flow/pangolin_lpm/rules.mk
--include flow/power/rules.mk
--include flow/sim/rules.mk
--include flow/flat/rules.mk
--include flow/targets/rules.mk
--include flow/ir/rules.mk
+include flow/power/rules.mk
+include flow/sim/rules.mk
+include flow/flat/rules.mk
+include flow/targets/rules.mk
+include flow/ir/rules.mk
 
 # ============================================================================
 # Sign-off

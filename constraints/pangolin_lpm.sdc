@@ -125,13 +125,17 @@ set_input_delay  {*}$ring -min 0   $ring_scan_in
 set_output_delay {*}$ring -max 200 $ring_scan_out
 set_output_delay {*}$ring -min 0   $ring_scan_out
 
-# scan_en is static in both modes and is timed only in the flow, which
-# leaves it free; it fans out to both clock domains. It names the clock
-# alone: counted from the mean register arrival (about 890 ps at SS in top
-# run 17), it reached the slices' early clock pins 480 ps late and drew
-# repair onto a net that never switches in a functional cycle.
-set_input_delay -clock clk -max 0 [get_ports scan_en]
-set_input_delay -clock clk -min 0 [get_ports scan_en]
+# scan_en is static in both modes: sign-off holds it at 0 in this mode and
+# at 1 in shift. The flow leaves it free only so that the scan-mux paths are
+# timed and repaired, and its own arrival is not timed there. Counted from
+# the mean register arrival (874 ps at SS in top run 17), it reached the
+# slices' clock pins 480 ps late; counted from the clock edge, it drew 870
+# ps of hold buffers onto every scan enable (run 18).
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+if {[info exists ::env(LPM_SCAN_EN_FREE)] && $::env(LPM_SCAN_EN_FREE)} {
+  set_false_path -from [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Resets

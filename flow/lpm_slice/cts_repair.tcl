@@ -9,38 +9,8 @@
 # so the configuration gate's enable missed by 22 ps at global route
 # (run 23). Two tree buffers ahead of each such gate clock it, and its
 # registers, about 50 ps later.
-proc port_reaches {net depth} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    if {$depth == 0} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
-        foreach input [$inst getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            if {[port_reaches [$input getNet] [expr {$depth - 1}]]} { return 1 }
-        }
-    }
-    return 0
-}
-
-set port_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set enable [$inst findITerm ENA]
-    if {[$enable getNet] eq "NULL" || ![port_reaches [$enable getNet] 4]} continue
-    set box [$inst getBBox]
-    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-    foreach stage {0 1} {
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta::find_pin "[$inst getName]/CLK"] \
-            -location $location -buffer_name port_gate_clkbuf_${port_gates}_$stage \
-            -net_name port_gate_clk_${port_gates}_$stage
-    }
-    utl::info FLW 962 "cts: [$inst getName] is enabled from a port, clocked two buffers later"
-    incr port_gates
-}
+source [file join [file dirname [info script]] .. scripts align_macro_clocks.tcl]
+delay_port_gates BUFx12_ASAP7_75t_L 2 4
 
 # Constraints against the tree
 # The port delays count from the mean clock arrival at the registers, which
@@ -53,7 +23,6 @@ estimate_parasitics -placement
 # An ICGx1 drove each macro's clock pin with a 400 ps slew at SS (run 22,
 # against 320 ps), and with ICGx4 the macros were clocked 150 ps ahead of
 # the registers (run 25), which took that from every path into an SRAM.
-source [file join [file dirname [info script]] .. scripts align_macro_clocks.tcl]
 align_macro_clocks fakeram* clk ICGx4_ASAP7_75t BUFx12_ASAP7_75t_L 15.0
 estimate_parasitics -placement
 

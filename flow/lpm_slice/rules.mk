@@ -55,9 +55,13 @@ slice-place: slice-gp
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/report_place_timing.tcl RUN_LOG_NAME_STEM=place_timing
 
-# The tree is reported at both corners, one corner a session.
+# The tree is reported at both corners, one corner a session, on the final
+# database with its parasitics where it exists, else on the tree's.
+SLICE_TREE_STAGE ?= $(firstword $(foreach stage,6_final 4_cts,$(if $(wildcard $(SLICE_RESULTS)/$(stage).odb),$(stage))))
+SLICE_TREE_SPEF  ?= $(if $(filter 6_final,$(SLICE_TREE_STAGE)),$(SLICE_RESULTS)/6_final.spef)
 SLICE_CLOCK_REPORT = for corner in slow fast; do \
-	  CHECK_ODB=$(SLICE_RESULTS)/4_cts.odb CHECK_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc CHECK_CORNER=$$corner \
+	  CHECK_ODB=$(SLICE_RESULTS)/$(SLICE_TREE_STAGE).odb CHECK_SPEF=$(SLICE_TREE_SPEF) \
+	  CHECK_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc CHECK_CORNER=$$corner \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
 	    || exit 1; \
 	done

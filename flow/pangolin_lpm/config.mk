@@ -116,6 +116,12 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1*
 
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
+# Global placement leaves some of the ring node's output flops over slices 5
+# and 6, drawn by their pins on the south edge, and the nearest free rows
+# lie up to 100 um away in the spine. The legalizer's stock reach of 100
+# rows left one of them unplaced (DPL-0036, run 19), so it may go 400 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -2,6 +2,14 @@
 # cts_repair.tcl : macro clocks, port budgets and repair on the tree
 # ============================================================================
 
+# Clock gates behind an input port
+# The intake's input registers are gated by lk_valid's acceptance, and the
+# tree clocked that gate about 190 ps ahead of the registers, so its enable
+# missed by 277 ps (run 17). Three tree buffers ahead of each such gate
+# clock it, and its registers, about 75 ps later.
+source [file join [file dirname [info script]] .. scripts align_macro_clocks.tcl]
+delay_port_gates BUFx12_ASAP7_75t_L 3 4
+
 # Constraints against the tree
 # Port delays count from the mean clock arrival at the registers, known only
 # now, so the SDC is read again. ORFS has unset SDC_FILE by this stage.
@@ -13,7 +21,6 @@ estimate_parasitics -placement
 # The tree builder clocked the macro's write and read gates about 50 ps
 # ahead of the register mean (run 14). They are strengthened like the
 # slice's and delayed by tree buffers to within 15 ps of the registers.
-source [file join [file dirname [info script]] .. scripts align_macro_clocks.tcl]
 align_macro_clocks fakeregfile* clk ICGx4_ASAP7_75t BUFx12_ASAP7_75t_L 15.0
 estimate_parasitics -placement
 

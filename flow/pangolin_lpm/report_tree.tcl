@@ -25,8 +25,12 @@ read_db $::env(TREE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
+  read_spef $::env(TREE_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   SLICE_ABSTRACT_DIR=$(TOP_SLICE_VIEWS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-final
+.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-final top-band-report
 
 # ----------------------------------------------------------------------------
 # Tag SRAM view
@@ -85,7 +85,10 @@ top-ir-grid:
 # Clock tree insertion delay and skew, one corner a session
 # ----------------------------------------------------------------------------
 
-TOP_TREE_ODB ?= $(TOP_RESULTS)/4_cts.odb
+# The final database with its parasitics where it exists, else the tree
+TOP_TREE_STAGE ?= $(firstword $(foreach stage,6_final 4_cts,$(if $(wildcard $(TOP_RESULTS)/$(stage).odb),$(stage))))
+TOP_TREE_ODB   ?= $(TOP_RESULTS)/$(TOP_TREE_STAGE).odb
+TOP_TREE_SPEF  ?= $(if $(filter 6_final,$(TOP_TREE_STAGE)),$(TOP_RESULTS)/6_final.spef)
 TOP_PRINT     = $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_REPO)/flow/pangolin_lpm/config.mk \
                 WORK_HOME=$(TOP_WORK) SLICE_ABSTRACT_DIR=$(TOP_SLICE_VIEWS)
 
@@ -93,7 +96,7 @@ top-clock-report:
 	for corner in slow fast; do \
 	  libs=$$($(TOP_PRINT) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //'); \
 	  cd $(TOP_REPO) && TREE_ODB=$(TOP_TREE_ODB) TREE_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
-	    TREE_CORNER=$$corner TREE_LIBS="$$libs" TREE_SLICE_LIB=$(TOP_SLICE_VIEWS)/lpm_slice_$$corner.lib \
+	    TREE_CORNER=$$corner TREE_LIBS="$$libs" TREE_SPEF=$(TOP_TREE_SPEF) TREE_SLICE_LIB=$(TOP_SLICE_VIEWS)/lpm_slice_$$corner.lib \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    openroad -threads 4 -exit -no_init flow/pangolin_lpm/report_tree.tcl \
 	    > $(TOP_WORK)/clock_tree_$$corner.log 2>&1 || exit 1; \
@@ -109,3 +112,14 @@ TOP_SCAN_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-scan-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/pangolin_lpm/check_scan.tcl RUN_LOG_NAME_STEM=check_scan \
 	  CHECK_ODB=$(TOP_SCAN_ODB) CHECK_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc
+
+# ----------------------------------------------------------------------------
+# Top wiring in the slices' reserved M6 band
+# ----------------------------------------------------------------------------
+
+TOP_BAND_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+top-band-report:
+	cd $(TOP_REPO) && BAND_ODB=$(TOP_BAND_ODB) openroad -threads 1 -exit -no_init \
+	  flow/pangolin_lpm/report_m6_band.tcl > $(TOP_WORK)/m6_band.log 2>&1; status=$$?; \
+	  grep report_m6_band: $(TOP_WORK)/m6_band.log; exit $$status

@@ -43,13 +43,24 @@ proc scan_nearest {members x y} {
 }
 
 # A scan flop never meets a port directly: it gets a buffer beside the
-# pin, as every other port has from the flow. For scan_in, only the chain's
-# first SI moves behind the buffer.
-proc scan_port_buffer {term net name {si ""}} {
+# pin, as every other port has from the flow. A pin that stands over a
+# macro, as the top's do over the slices, gets its buffer beside the flop
+# instead. For scan_in, only the chain's first SI moves behind the buffer.
+proc scan_port_buffer {term net name flop {si ""}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}[scan_location $term]
+    set location [scan_location $term]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign $location x y
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set location [$flop getLocation]
+            break
+        }
+    }
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     set inner [odb::dbNet_create $block "${name}_net"]
     if {$si ne ""} {
@@ -207,7 +218,7 @@ foreach clock_name [lsort -unique $chain_clocks] {
         set first_si [[lindex $order 0] findITerm SI]
         if {[$first_si getNet] ne "NULL"} { $first_si disconnect }
         $first_si connect $in_net
-        scan_port_buffer $in_term $in_net "scan_in_buffer_$index" $first_si
+        scan_port_buffer $in_term $in_net "scan_in_buffer_$index" [lindex $order 0] $first_si
 
         # QN to the next SI
         for {set position 1} {$position < [llength $order]} {incr position} {
@@ -245,7 +256,7 @@ foreach clock_name [lsort -unique $chain_clocks] {
         }
         $load connect $last_net
         if {$load eq $out_term} {
-            scan_port_buffer $out_term $last_net "scan_out_buffer_$index"
+            scan_port_buffer $out_term $last_net "scan_out_buffer_$index" [lindex $order end]
         }
 
         lappend report [format "chain %2d  %-10s %4d flops  first %s  last %s" $index $clock_name \
