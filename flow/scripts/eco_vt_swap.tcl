@@ -52,21 +52,71 @@ eco_figures "routed"
 # ============================================================================
 # Swap
 # ============================================================================
-# Every cell swap calls into the global router once the database's guides
-# are loaded, and the router crashed there (GlobalRouter::addDirtyNet)
-# unless its incremental mode was started first.
+# Each round takes the worst setup path and moves every cell on it one
+# flavour faster (RVT to LVT, LVT to SLVT), clock gates aside, until the
+# worst slack reaches the margin. A round that makes hold worse than it was
+# is undone, since on slice run 26 the swaps alone took hold from +1.9 to
+# -11.0 ps. The swaps are made in the database, not by
+# the resizer: its repair crashed in GlobalRouter::addDirtyNet on a routed
+# database, and with the incremental global route started first it left the
+# nets of the swapped cells without wires (319 of them on slice run 26).
 
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-global_route -start_incremental
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -skip_last_gasp \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
-global_route -end_incremental
+# Only the flavours that the level's flow maps to (ASAP7_USE_VT) are used.
+proc eco_faster {master} {
+    set flavours [expr {[info exists ::env(ASAP7_USE_VT)] ? $::env(ASAP7_USE_VT) : "RVT"}]
+    if {"LVT" in $flavours && [regsub {_R$} $master {_L} faster]} { return $faster }
+    if {"SLVT" in $flavours && [regsub {_L$} $master {_SL} faster]} { return $faster }
+    return ""
+}
 
-# A swap that changed anything but the flavour would need new wires.
+set margin  [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_floor [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set held    [dict create]
 set swapped 0
+set rounds  0
+for {set round 0} {$round < 500} {incr round} {
+    set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1]
+    if {[llength $ends] == 0} break
+    set end [lindex $ends 0]
+    if {[sta::time_sta_ui [$end slack]] >= $margin} break
+    set moves {}
+    foreach pin [[$end path] pins] {
+        set cell [$pin instance]
+        if {$cell eq "" || [$cell is_leaf] == 0} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $held [$inst getName]]} continue
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name]} continue
+        set faster [eco_faster $name]
+        if {$faster eq ""} continue
+        set master [[ord::get_db] findMaster $faster]
+        if {$master eq "NULL"} continue
+        lappend moves [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+    }
+    incr rounds
+    if {[llength $moves] == 0} break
+
+    # A round that costs hold is taken back, and its cells stay as they are.
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+        foreach move $moves {
+            lassign $move inst master
+            $inst swapMaster $master
+            dict set held [$inst getName] 1
+        }
+        continue
+    }
+    incr swapped [llength $moves]
+}
+utl::info FLW 983 "eco: $swapped swaps in $rounds rounds"
+
+# A swap that changed anything but the flavour would need new wires, and
+# every net that had wires must keep them.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} { utl::error FLW 982 "eco: $name is new" }
@@ -75,10 +125,18 @@ foreach inst [$block getInsts] {
     if {$old eq $new} continue
     regsub {_(L|R|SL)$} $old {} old_base
     regsub {_(L|R|SL)$} $new {} new_base
-    if {$old_base ne $new_base} { utl::error FLW 983 "eco: $name changed from $old to $new" }
-    incr swapped
+    if {$old_base ne $new_base} { utl::error FLW 986 "eco: $name changed from $old to $new" }
+    incr changed
 }
-utl::info FLW 984 "eco: $swapped cells swapped to another threshold voltage"
+utl::info FLW 984 "eco: $changed cells swapped to another threshold voltage"
+
+set open 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr open }
+}
+if {$open > 0} { utl::error FLW 985 "eco: $open nets lost their wires" }
 
 eco_figures "after eco"
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
