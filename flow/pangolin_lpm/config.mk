@@ -116,6 +116,13 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1*
 
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
+# The pins of the north and south edges stand on M7 over the slices, which
+# leave the top only M7 and their M6 band there. Global route kept about
+# 24,000 gcells of overflow over the slices after 30 rounds (run 19), so it
+# hands its congested result to the detailed router, which has the real
+# tracks, instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Global placement leaves some of the ring node's output flops over slices 5
 # and 6, drawn by their pins on the south edge, and the nearest free rows
 # lie up to 100 um away in the spine. The legalizer's stock reach of 100

@@ -54,8 +54,8 @@ eco_figures "routed"
 # ============================================================================
 # Each round takes the worst setup path and moves every cell on it one
 # flavour faster (RVT to LVT, LVT to SLVT), clock gates aside, until the
-# worst slack reaches the margin. A round that makes hold worse than it was
-# is undone, since on slice run 26 the swaps alone took hold from +1.9 to
+# worst slack reaches the margin. A swap that takes hold below zero is
+# undone, since on slice run 26 the swaps alone took hold from +1.9 to
 # -11.0 ps. The swaps are made in the database, not by
 # the resizer: its repair crashed in GlobalRouter::addDirtyNet on a routed
 # database, and with the incremental global route started first it left the
@@ -72,8 +72,33 @@ proc eco_faster {master} {
     return ""
 }
 
+# The cells of a path, each once, without macros, clock gates, clock-tree
+# cells and held cells. A path's pins include its clock path, and a swapped
+# tree buffer would move every register behind it.
+proc eco_path_cells {end held} {
+    set cells {}
+    set seen [dict create]
+    foreach pin [[$end path] pins] {
+        set cell [$pin instance]
+        if {$cell eq "" || [$cell is_leaf] == 0} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[dict exists $seen $name] || [dict exists $held $name]} continue
+        dict set seen $name 1
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$clock} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
 set margin  [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_floor [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
 set held    [dict create]
 set swapped 0
 set rounds  0
@@ -82,37 +107,69 @@ for {set round 0} {$round < 500} {incr round} {
     if {[llength $ends] == 0} break
     set end [lindex $ends 0]
     if {[sta::time_sta_ui [$end slack]] >= $margin} break
-    set moves {}
-    foreach pin [[$end path] pins] {
-        set cell [$pin instance]
-        if {$cell eq "" || [$cell is_leaf] == 0} continue
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        if {[dict exists $held [$inst getName]]} continue
-        set name [[$inst getMaster] getName]
-        if {[string match ICG* $name]} continue
-        set faster [eco_faster $name]
+    set moved 0
+    foreach inst [eco_path_cells $end $held] {
+        set faster [eco_faster [[$inst getMaster] getName]]
         if {$faster eq ""} continue
         set master [[ord::get_db] findMaster $faster]
         if {$master eq "NULL"} continue
-        lappend moves [list $inst [$inst getMaster]]
+        set before [$inst getMaster]
         $inst swapMaster $master
+        if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+            $inst swapMaster $before
+            dict set held [$inst getName] 1
+            continue
+        }
+        incr moved
     }
     incr rounds
-    if {[llength $moves] == 0} break
-
-    # A round that costs hold is taken back, and its cells stay as they are.
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
-        foreach move $moves {
-            lassign $move inst master
-            $inst swapMaster $master
-            dict set held [$inst getName] 1
-        }
-        continue
-    }
-    incr swapped [llength $moves]
+    if {$moved == 0} break
+    incr swapped $moved
 }
 utl::info FLW 983 "eco: $swapped swaps in $rounds rounds"
+
+# Hold
+# The cells of the worst hold path move one flavour slower (SLVT to LVT,
+# LVT to RVT), flops and clock gates aside, since a slower capturing flop
+# needs more hold, while setup keeps its margin. A swap that
+# costs setup below it is undone. The margin of 8 ps covers the difference from
+# sign-off's own extraction at the fast corner: there, four input ports of
+# slice run 26 missed hold by up to 1.7 ps, where this stage read +2.7 ps.
+proc eco_slower {master} {
+    set flavours [expr {[info exists ::env(ASAP7_USE_VT)] ? $::env(ASAP7_USE_VT) : "RVT"}]
+    if {"LVT" in $flavours && [regsub {_SL$} $master {_L} slower]} { return $slower }
+    if {"RVT" in $flavours && [regsub {_L$} $master {_R} slower]} { return $slower }
+    return ""
+}
+
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set setup_floor [expr {min($margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set slowed 0
+for {set round 0} {$round < 200} {incr round} {
+    set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
+    if {[llength $ends] == 0} break
+    set end [lindex $ends 0]
+    if {[sta::time_sta_ui [$end slack]] >= $hold_margin} break
+    set moved 0
+    foreach inst [eco_path_cells $end $held] {
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        set slower [eco_slower [[$inst getMaster] getName]]
+        if {$slower eq ""} continue
+        set master [[ord::get_db] findMaster $slower]
+        if {$master eq "NULL"} continue
+        set before [$inst getMaster]
+        $inst swapMaster $master
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+            $inst swapMaster $before
+            dict set held [$inst getName] 1
+            continue
+        }
+        incr moved
+    }
+    if {$moved == 0} break
+    incr slowed $moved
+}
+utl::info FLW 987 "eco: $slowed swaps for hold"
 
 # A swap that changed anything but the flavour would need new wires, and
 # every net that had wires must keep them.
