@@ -463,7 +463,21 @@ Reserved M6 band             One third of a 106 um slice edge, at 64 nm pitch   
 Widest bus over one slice    Dispatch to three slices, 3 x (52 + 2) wires            162 wires
 ============================ ======================================================= ================
 
-8.3 Pins
+8.3 Outline at RTL freeze
+-------------------------
+
+The outlines below were set from the synthesized slice at 24 contexts and
+53% utilization, and are frozen with the RTL. The die of the top follows
+from the slice, the 9.774 um channels and the 39.690 um spine.
+
+========= ========================= ================== ====================
+Level     Die (um)                  Die area (um2)     Core (um)
+========= ========================= ================== ====================
+Slice     117.234 x 108.000         12,661.3           116.154 x 105.840
+Top       498.258 x 255.690         127,399.6          the die
+========= ========================= ================== ====================
+
+8.4 Pins
 --------
 
 The pin counts are checked against the edges below. Pins are placed on every
@@ -486,7 +500,7 @@ in and out. A 10 um channel
 would hold only 104 pins on M5, which is why the north and south pins stand on
 M7 over two slices, which leave M7 free.
 
-8.4 Power grid and IR drop
+8.5 Power grid and IR drop
 --------------------------
 
 Slices route M1 to M6 and the top routes M1 to M7, while M8 and M9 carry
@@ -551,7 +565,7 @@ Throughput             1,000 lookups per 1,000 cycles in the workload run, one s
 Power                  Idle at most 15% and quarter load at most 40% of full-load power, standard
                        cells only, first estimated on the synthesized netlist
 SLVT                   At most 25% of instances at each level
-IR drop                0.4% in a slice and 2.0% at the top at full load (section 8.4)
+IR drop                0.4% in a slice and 2.0% at the top at full load (section 8.5)
 ====================== ============================================================================
 
 

@@ -79,7 +79,8 @@ slice-route: slice-cts
 # The ECO swaps threshold-voltage flavours on the extracted routed database,
 # which needs no new wires. It reads 5_3_fillcell.odb, and its result
 # replaces 5_route.odb for the finish stage.
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_SCRIPTS)/eco_vt_swap.tcl
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_SCRIPTS)/eco_extract.tcl $(SLICE_SCRIPTS)/eco_vt_swap.tcl
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@

@@ -59,7 +59,8 @@ top-route:
 # The ECO swaps threshold-voltage flavours on the extracted routed database,
 # which needs no new wires. It reads 5_3_fillcell.odb, and its result
 # replaces 5_route.odb for the finish stage.
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scripts/eco_extract.tcl $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@

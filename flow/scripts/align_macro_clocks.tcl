@@ -100,7 +100,8 @@ proc align_block_clocks {block clock latency buffer_cell tolerance} {
 # bit: the tree clocks the gate well ahead of the registers, while the
 # port's budget counts from their mean arrival. Each such gate gets a fixed
 # number of tree buffers ahead of its clock pin. An input is found within
-# depth cells of logic before the gate's enable.
+# depth cells of logic before the gate's enable; the search stops at
+# registers and at macros, whose outputs are registered inside them.
 proc port_reaches {net depth} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { return 1 }
@@ -109,6 +110,7 @@ proc port_reaches {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
         if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
         foreach input [$inst getITerms] {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue

@@ -4,7 +4,8 @@
 #
 # Run through ORFS (make ... run RUN_SCRIPT=...) after the route stage.
 # Reads 5_3_fillcell.odb, the routed and filled database, which stays as
-# the router left it, and writes 5_4_eco.odb, which make copies to
+# the router left it, with the parasitics that eco_extract.tcl wrote from
+# it, and writes 5_4_eco.odb, which make copies to
 # 5_route.odb for the finish stage. ECO_SDC names the level's own SDC,
 # read against the built tree.
 #
@@ -14,7 +15,7 @@
 # run 22 and broke the router (checkConnectivity on 4,841 nets, then a
 # crash), so larger changes go back to the route stage.
 
-foreach name {ECO_SDC RCX_RULES CORNERS} {
+foreach name {ECO_SDC CORNERS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 980 "eco: $name is not set"
     }
@@ -30,12 +31,11 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 # Parasitics from the routed wires
 # ============================================================================
-# One SPEF, read for each corner, so that hold at the fast corner uses it too.
+# eco_extract.tcl writes them in a session of its own. One SPEF is read for
+# each corner, so that hold at the fast corner uses it too.
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+if {![file readable $spef]} { utl::error FLW 979 "eco: $spef cannot be read" }
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
