@@ -374,9 +374,10 @@ write and read clocks are gated separately by their own enables.
 
 At least 95% of flops must be behind clock gates. By the RTL's count the
 ungated flops in a slice are the reset register, the three input valid
-registers and the three-bit credit counter, 7 of 3,591. The placed top has
-235 of its 5,927 flops ungated (96.0% behind gates), most of them in the
-synchronizers, the crossing pointers and the registers listed above.
+registers and the three-bit credit counter, 7 of 3,591. After the clock
+tree of top run 19, 235 of the top's 5,927 flops are ungated (96.04%
+behind gates), most of them in the synchronizers, the crossing pointers
+and the registers listed above.
 
 7.3 Scan
 --------

@@ -75,14 +75,30 @@ minutes and left one violation, an M3 spacing marker between ``net2781``
 and VSS at (88.20, 84.75) um. With the routed parasitics the setup slack
 was -20.1 ps (TNS -176.1 ps) and hold +1.9 ps.
 
-The ECO stage (``flow/scripts/eco_vt_swap.tcl``) swaps threshold-voltage
-flavours only, since they share footprint and pins and no wire has to
-change. It took run 26 to +5.3 ps with 110 swaps, and the final report
-gave +4.3 ps::
+The ECO stage swaps threshold-voltage flavours only, since they share
+footprint and pins and no wire has to change. Its first form used the
+resizer's repair. That left 319 nets without wires, with or without the
+incremental global route ended, and sign-off found them as opens. It now
+swaps in the database itself (``flow/scripts/eco_vt_swap.tcl``): the cells
+of the worst setup path move one flavour faster per round, each swap is
+undone if it takes hold below zero, and a hold phase then slows the
+combinational cells of the worst hold paths while setup keeps its margin.
+Clock-tree cells, clock gates and (in the hold phase) flops are left alone,
+because a swapped tree buffer moved whole register groups and took hold to
+-14 ps. The stage fails if a net loses its wires or a cell changes anything
+but its flavour. Run 26 then gave::
 
     [INFO FLW-0981] eco: routed setup -20.1 ps, tns -176.1 ps, hold 1.9 ps
-    [INFO FLW-0984] eco: 110 cells swapped to another threshold voltage
-    [INFO FLW-0981] eco: after eco setup 5.3 ps, tns 0.0 ps, hold 1.9 ps
+    [INFO FLW-0983] eco: 179 swaps in 24 rounds
+    [INFO FLW-0987] eco: 15 swaps for hold
+    [INFO FLW-0984] eco: 192 cells swapped to another threshold voltage
+    [INFO FLW-0981] eco: after eco setup 5.7 ps, tns 0.0 ps, hold 5.3 ps
+
+and the finish stage's report gave +5.7 ps. A sign-off run on the first
+ECO's database also found over 20,000 minimum-area and corner-spacing
+markers, against one on the routed database. They came from writing the
+database in a session that had run ``extract_parasitics``, and the
+extraction now has a session of its own (``flow/scripts/eco_extract.tcl``).
 
 Three ways of rerouting changed nets in place were tried on run 22 first
 and dropped: with the incremental global route started first, rebuffering
@@ -98,18 +114,18 @@ resized cells therefore stay with the route stage.
 ``make slice-clock-report`` measures the final database with its SPEF, one
 corner a session. The table below gives its figures.
 
-==============================================  ==========  ==========
-Figure                                          SS          FF
-==============================================  ==========  ==========
-Registers, clock gates, tree cells              3,591, 121, 649
-Insertion delay, mean                           440.3 ps    254.9 ps
-Insertion delay, earliest and latest            384.2, 543.1 ps  222.3, 317.8 ps
-Skew of midway latencies                        95.2 ps     60.5 ps
-SRAM clock pins against the register mean       -12.9 to +9.7 ps  -10.0 to +5.5 ps
-==============================================  ==========  ==========
+==============================================  ================  ================
+Figure                                          SS                FF
+==============================================  ================  ================
+Registers, clock gates, tree cells              3,591, 121, 649   3,591, 121, 649
+Insertion delay, mean                           443.9 ps          256.5 ps
+Insertion delay, earliest and latest            387.3, 546.5 ps   223.6, 319.3 ps
+Skew of midway latencies                        95.3 ps           60.5 ps
+SRAM clock pins against the register mean       -13.3 to +9.3 ps  -10.2 to +5.4 ps
+==============================================  ================  ================
 
 The slice view written from this database gives ``max_clock_tree_path``
-475.2 ps at SS.
+475.8 ps at SS.
 
 6 Runs
 ======
@@ -124,5 +140,5 @@ Run    Change                               Tree (ps)   Global      Routed
 23     unit gates from ``grant_any``        -          -22.4       -
 24     port-fed gates, 15 ps margin         -5.3        +14.6       stopped
 25     ICGx4 SRAM gates, scan port buffers  -11.0       -19.5       stopped
-26     SRAM clocks aligned                  -9.5        +15.0       -20.1, after ECO +4.3
+26     SRAM clocks aligned                  -9.5        +15.0       -20.1, after ECO +5.7
 =====  ===================================  ==========  ==========  =========

@@ -225,3 +225,80 @@ them. Units are ps and fF.
                                    7.8   slack (MET)
     
     
+
+3 Slice run 26, whole sign-off run (build/signoff/lpm_slice, printed verdicts)
+=============================================================================
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 11 s
+    PASS  grid         7 of 7 items passed, 19 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  design       14 of 14 items passed, 46 s
+    PASS  lvs          7 of 7 items passed, 94 s
+    PASS  rtl          6 of 6 items passed, 96 s
+    PASS  crossings    2 of 2 items passed, 110 s
+    PASS  parasitics   3 of 3 items passed, 164 s
+    PASS  electrical   13 of 13 items passed, 164 s
+    PASS  slack        36 of 36 items passed, 164 s
+    PASS  corners      11 of 11 items passed, 164 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    FAIL  routing      5 of 6 items passed, 462 s
+            fail rules/Metal_Spacing/M3: 1 in /var/cache/pangolin/build/signoff/lpm_slice/routing/violations.txt: VSS and net2781 at 88.209 84.756 um
+    PASS  exceptions   3 of 3 items passed, 465 s
+    PASS  constrained  19 of 19 items passed, 465 s
+    FAIL  clocks       7 of 10 items passed, 465 s
+            fail port_skew/func/SS/clk: 0.069962 ns (at most 0.04445), u_table_port/command_data[16]$_DFF_P_/CLK at 0.5138, mean 0.4439; 84 of 170 port re
+            fail port_skew/func/TT/clk: 0.053327 ns (at most 0.04445), u_table_port/command_data[16]$_DFF_P_/CLK at 0.3772, mean 0.3239; 32 of 170 port re
+            fail port_skew/func/FF/clk: 0.044562 ns (at most 0.04445), u_table_port/command_data[16]$_DFF_P_/CLK at 0.3011, mean 0.2565; 2 of 170 port reg
+    PASS  sdc          20 of 20 items passed, 465 s
+    PASS  power        3 of 3 items passed, 579 s
+    PASS  ir           2 of 2 items passed, 721 s
+    PASS  bench        15 of 15 items passed, 721 s
+    PASS  macros       15 of 15 items passed, 734 s
+    PASS  coverage     3 of 3 items passed, 737 s
+    PASS  drc          3 of 3 items passed, 781 s
+    FAIL  gatesim      12 of 24 items passed, 788 s
+            fail final/test=workload: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 400 keys ov
+            fail final/test=idle: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 400 keys over 5
+            fail final/test=quarter: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 400 keys ove
+            fail final/test=one_slice: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 528 keys o
+            fail final/test=two_slices: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 104 keys 
+            fail final/test=writes: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 72 keys over 
+            fail final/test=bist: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 400 keys over 5
+            fail final/test=core_reset: fails from seed1, seed2: BENCH FAIL after core reset: unexpected ring frame f7dd5a30, after: MODEL self-check: 400
+            fail final/test=ring_reset: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 208 keys 
+            fail final/test=errors: fails from seed1, seed2: BENCH FAIL unknown opcode 7: answered with f7dd5a30, after: tb_pangolin_lpm: test=errors seed
+            fail final/test=tables: fails from seed1, seed2: BENCH FAIL end of run: unexpected ring frame f7dd5a30, after: MODEL self-check: 280 keys over
+            fail final/test=ring: fails from seed1, seed2: BENCH FAIL forwarded frame 0 arrives as f7dd5a30, after: MODEL self-check: 152 keys over 19 rou
+    PASS  mutants      2 of 2 items passed, 912 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lpm_slice (not signed off): 24 passed; failed: gatesim, routing, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults,
+
+4 Top run 19, global route (5_1_grt log)
+========================================
+
+::
+
+    
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    ---------------------------------------------------------------------------------------
+    M1                   0             0            0.00%             0 /  0 /  0
+    M2              692759        176581           25.49%             3 /  0 / 8752
+    M3              828176        155064           18.72%             0 /  3 / 5664
+    M4              696277        209938           30.15%             2 /  0 / 2438
+    M5              619990         43738            7.05%             0 /  2 / 2489
+    M6              787223         71879            9.13%             3 /  0 / 781
+    M7              968594          8263            0.85%             0 /  2 / 4272
+    ---------------------------------------------------------------------------------------
+    Total          4593019        665463           14.49%             8 /  7 / 24396
+

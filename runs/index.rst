@@ -7,8 +7,8 @@ each level. Timing is at SS for setup and FF for hold, with the functional
 SDC, 27 ps setup and 8 ps hold uncertainty, 5% OCV and 10% on the
 typical-only SRAM arcs. Before the clock tree, clocks are ideal. Every
 figure rests on the typical-only SRAM views, and the top's figures also on
-a slice view written from the slice's placed database, so all are
-estimates. A dash means the figure does not exist at that stage.
+a slice Liberty view (from the placed slice up to top run 16, from the
+routed slice from run 17 on), so all are estimates. A dash means the figure does not exist at that stage.
 
 1 Run table
 ===========
@@ -38,14 +38,28 @@ top    14     b880e87   clock tree    -274.5    -72,534   +12.6      -         -
 top    15     1f3ae93   placed        -381.2    -113,384  -          -         -      127,398 die  04
 top    15     1f3ae93   clock tree    -463.9    -         -62.8      -         -      127,398 die  04
 top    16     1f3ae93   placed        +7.8      0         +10.1      -         -      127,398 die  04
+slice  23     f631e98   global route  -22.4     -22.9     -          0         -      12,294 core  07
+slice  24     f631e98   global route  +14.6     0         -          0         -      12,294 core  07
+slice  25     f631e98   global route  -19.5     -84.0     -          0         -      12,294 core  07
+slice  26     f631e98   routed, ECO   +5.7      0         +2.7       0         1      12,294 core  07
+top    17     f631e98   clock tree    -479.7    -         +10.0      -         -      127,400 die  08
+top    19     f631e98   clock tree    -31.1     -         +9.8       24,396    -      127,400 die  08
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
 runs 1 to 4 used a stand-in slice view or the flow's own pin positions and
 are not listed. Top runs 13 to 15 place the spine with fences by data flow
 (record 04, section 5), and their WNS, like run 16's, is with ``scan_en``
-held at 0. Run 16 is the committed flow, without fences. Only the slice has reached routing. Run 18 stopped at global
-route with overflow that did not converge (record 03).
+held at 0. Run 16 is the committed flow, without fences. Slice run 18
+stopped at global route with overflow that did not converge (record 03).
+Slice runs 24 and 25 were stopped in detailed routing (record 07). Slice
+run 26 gives setup after the ECO from its own extraction and hold from
+sign-off at FF; the router left one marker and sign-off's ``routing``
+check is given in record 07. Top run 18 was stopped during the tree's
+hold repair, and top run 19's global route ended with the overflow shown
+(record 08). The RTL column names the commit whose RTL the run used; the
+RTL of commit f631e98 and the assertion changes after it are the same
+netlist.
 
 2 Records
 =========
@@ -56,6 +70,8 @@ route with overflow that did not converge (record 03).
 * 04: top floorplan, placement and grid-only IR
 * 05: mutants
 * 06: power ratios on the synthesized netlist
+* 07: slice clock tree, route, ECO and first whole sign-off
+* 08: top clock tree and first global route
 * excerpts: the worst paths of slice run 22 and top run 16, as reported
 
 3 Pictures
@@ -63,5 +79,6 @@ route with overflow that did not converge (record 03).
 
 * ``lpm_slice_placed.png``: slice run 14, units coloured, lane fences
   hatched
-* ``lpm_slice_routed.png``: slice run 22, M1 to M6 of its GDS
+* ``lpm_slice_routed.png``: slice run 26, M1 to M6 of its GDS
+  (``flow/scripts/layout_picture.py``)
 * ``pangolin_lpm_placed.png``: top run 16

@@ -226,6 +226,7 @@ module tb_pangolin_lpm;
   longint     ring_tx_pushed = 0;
   longint     ring_tx_done = 0;
   bit         ring_reset_hold = 1'b1;
+  int         ring_reset_seen = 0;
   frame_t     rx_current = '0;
   frame_t     rx_frames [$];
 
@@ -584,8 +585,16 @@ module tb_pangolin_lpm;
         ring_rst_n  = !ring_reset_hold;
       end
 
-      // Receive
-      if (rg_out_valid === 1'b1) begin
+      // Receive, from four ring cycles after the first ring reset: a
+      // gate-level run starts every register at random, so rg_out_valid
+      // means nothing before that reset has acted.
+      if (!ring_rst_n && ring_reset_seen == 0)
+        ring_reset_seen = 1;
+      else if (ring_rst_n && ring_reset_seen > 0 && ring_reset_seen < 5)
+        ring_reset_seen++;
+      if (ring_reset_seen < 5) begin
+        rx_current = '0;
+      end else if (rg_out_valid === 1'b1) begin
         if (rx_current.length < 16)
           rx_current.words[rx_current.length] = rg_out_data;
         rx_current.length++;

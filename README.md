@@ -10,63 +10,69 @@ block is built as eight hardened slice partitions (`lpm_slice`, 24 walk
 contexts and six SRAMs each) in two rows, with the top logic (`pangolin_lpm`)
 and the tag SRAM in a spine between them: 49 SRAMs in all.
 
-![Placed top: eight slices in two rows, spine logic between them](runs/pangolin_lpm_placed.png)
+![Routed slice (run 26), M1 to M6 of its GDS](runs/lpm_slice_routed.png)
 
-The design is **not signed off**. Both levels are placed at 889 ps. The
-slice has also been through a first clock tree and detailed route (setup
--45.9 ps, 4 router violations, run record 03), and the top is not routed
-yet. No whole sign-off run has been made at either level. The table
-gives each target of the specification against the latest measured figure,
-with the run that gave it. Figures that rest on typical-only SRAM views or
-on a slice view from a placed database are estimates.
+The design is **not signed off**. The RTL is frozen (see below). The slice
+has reached GDS through the clock tree, routing and the ECO stage, and has
+had whole sign-off runs (slice run 26, run record 07). The top has its
+clock tree, and its first global route ended congested over the slices
+(top run 19, run record 08); it has no GDS and no whole sign-off run yet,
+so flat timing, the block-level scan and reset simulations, the power
+ratios and the IR maps on final databases have not been run. The table
+gives each target of the specification against the latest measured
+figure, with the run that gave it. Figures that rest on typical-only SRAM
+views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, RTL |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup, SS, slice | WNS >= 0 at sign-off | +17.7 ps placed (run 14); -45.9 ps after the first detailed route (run 22) | records 02 and 03 |
-| Setup, SS, top | WNS >= 0 at sign-off | +7.8 ps placed, ideal clocks, hold +10.1 ps | record 04, run 16 |
-| Setup and hold in both modes, SS and FF, with OCV | met after routing | not run (no routed database) | |
-| SLVT share | 25% of instances a level | slice 18.7% placed, top 0% (LVT and RVT only) | records 02 and 04 |
-| Flops behind clock gates | 95% | slice 99.81%, top 98.07% | `flow/scripts/check_gating.tcl` on the synthesized netlists of commit b880e87 |
-| No SRAM enabled without a read or write | every cycle | assertion in every SRAM wrapper holds in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 13.2% (estimate, synthesized netlist) | record 06 |
-| Quarter-load standard-cell power | 40% of full load | 41.2%, missed (estimate, synthesized netlist) | record 06 |
-| Static IR drop at 1.25 times full load | 3% per rail (top share 2.0%, slice 0.4% at full load) | top grid-only 0.37% VDD, 0.36% VSS at full load; slice about 0.77% from the flow's own analysis, scaled (estimate) | records 03 and 04 |
-| BIST on every SRAM, final netlist | passes | passes on RTL (all 49); final netlist not run | bench `test=bist` |
-| Slice size | about 24,000 placed instances | 21,830 placed before the clock tree | record 01 |
-| Top size | about 12,000 instances (ceiling 24,000) | 24,058 cells placed (run 16) | record 04 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.7 ps at SS, hold +2.7 ps at FF (sign-off `slack`, 36 of 36) | slice run 26, sign-off |
+| Setup and hold, top | met | after the clock tree -31.1 ps setup and +9.8 ps hold with placement parasitics; not routed | top run 19, record 08 |
+| SLVT share | 25% of instances a level | slice 19.43% of logic cells (18.00% with taps and fillers); top 0% (LVT and RVT only) | `make slvt-check` scripts on slice run 26 and top run 19 after the tree |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `check_gating.tcl` on slice run 26 and top run 19 after the tree |
+| No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
+| Idle standard-cell power | 15% of full load | 15.1%, missed, on stand-ins (routed slice run 22, placed top) | `make power-final` |
+| Quarter-load standard-cell power | 40% of full load | 47.8%, missed, on the same stand-ins | `make power-final` |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.07% VDD, 1.05% VSS summed over both levels on stand-ins; the slice's own part 0.59% against its share of 0.5% | `make ir-maps` on slice run 22 and the placed top |
+| BIST on every SRAM, final netlist | passes | see sign-off `gatesim` below | slice run 26 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops pass; block: not run on final netlists | `make scan-sim` parts, slice run 26 |
+| No control output unknown after reset (Icarus) | passes | slice: 11 control bits known from the first edge after reset | `make reset-sim` parts, slice run 26 |
+| Slice size | about 24,000 placed instances | 20,483 synthesized cells; 22,571 logic cells routed | slice run 26 |
+| Top size | about 12,000 instances (ceiling 24,000) | 29,278 logic cells after the tree | top run 19 |
 
-The bench runs twelve tests on the RTL in about 16 s of simulation
-(signoff's bench check passes at both levels). Coverage is 98.5% of lines
-and 96.5% of branches at the top and 99.4% and 98.9% at the slice. The
-mutant checks catch 29 of 30 and 19 of 20 at the top and 29 of 30 and 20
-of 20 at the slice (run record 05). These figures and the bench figures in
-the table come from `make bench mutants` in a clean checkout of commit
-8d03caa (RTL of commit 1f3ae93).
+The bench runs twelve tests on the RTL in about 16 s of simulation. A
+clean checkout of commit 925163f passed `make check` with an empty HOME
+(bench and coverage at both levels, mutants, the slice flow through global
+placement and the early checks, 41 minutes at 4 jobs). Coverage is 98.6%
+of lines and 97.1% of branches at the top and 99.4% and 99.0% at the
+slice. The mutant checks catch 29 of 30 and 19 of 20 at the top and 29 of
+30 and 20 of 20 at the slice.
 
-The top logic is about twice the plan's estimate: the four-entry result
-queues of the eight slices (1,440 flops), the request queues and the
-per-slice port registers (1,592) and the two ring crossings (1,072) account
-for most of it.
+## RTL freeze
+
+The RTL is frozen from commit 925163f on, with the outlines of the
+specification (section 8.3): slice 117.234 x 108.000 um (12,661.3 um2),
+top 498.258 x 255.690 um (127,399.6 um2). Later RTL changes need a reason
+from a report, a review or a failing test, and CI runs coverage.
 
 ## Known weaknesses
 
-* Clock-gate enables near the slice's clock root are the slice's worst
-  paths after the tree (run record 03).
-* The slice's clock tree and route (runs 15 to 22) were made with an
-  eleven-cycle multicycle on ``scan_en`` in the flow's own SDC. It is now a
-  plain input delay of 0 ps, as at the top, and those stages have not been
-  rerun with it.
-* Reading the RTL showed that BIST could start in the cycle in which a
-  lookup was accepted. The drain now also waits for ``lk_ready`` low, and
-  the ``bist`` run aims a lookup at that cycle.
-* Three mutants survive, each reasoned (not proved) to be unobservable at
-  the ports (run record 05).
+* The top's global route leaves about 24,000 gcells of overflow over the
+  slices, where the north and south pin nets have only M7 and the M6 band
+  (record 08). The top has not been routed in detail.
+* The dispatch and configuration input registers of the slice are gated
+  by their port's valid bit, and their gates are clocked two buffers later
+  to meet the enable path. Those registers then stand 70 ps from the
+  register mean, against the 44 ps that sign-off allows at a port.
+* The power ratios are over their limits on the routed stand-ins. Half of
+  full-load standard-cell power is in the clock trees.
 * The bench does not overflow the ring's forwarding FIFO, reset the ring
   while a frame is being forwarded, or reuse a bucket after a FENCE with
   the result port stalled.
+* Three mutants survive, each reasoned (not proved) to be unobservable at
+  the ports (run record 05).
 
 ## Layout
 
@@ -76,7 +82,7 @@ for most of it.
 | `models/` | Simulation models of the four SRAM macros |
 | `tb/`, `tests/cases/` | Reference model, self-checking testbench and its table cases |
 | `constraints/` | SDC of both levels, functional and scan-shift modes |
-| `flow/` | ORFS configurations and Tcl hooks: `lpm_slice/`, `pangolin_lpm/`, shared `scripts/`, `power/` |
+| `flow/` | ORFS configurations and Tcl hooks (`lpm_slice/`, `pangolin_lpm/`, shared `scripts/`), and the project's own checks: `sim/` (scan shift, four-state reset), `flat/` (flat timing), `targets/` (SLVT, gating), `power/` (power ratios), `ir/` (IR maps at 1.25 times full load) |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits, design descriptions, open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table, run records, layout pictures |
@@ -97,6 +103,10 @@ KLayout and Python 3 with docutils.
 | `make slice-place`, `make top-place` | Each level through detailed placement |
 | `make top-ir-grid` | Grid-only static IR of the placed top with the SRAM estimates |
 | `make power-estimate` | Idle and quarter-load power against full load on the synthesized netlists |
+| `make slice-final`, `make top-final` | Each level to GDS, with the ECO stage on the routed database |
+| `make slice-abstract` | The slice's LEF and one Liberty view a corner, for the top |
+| `make scan-sim reset-sim flat-timing slvt-check gating-check power-final ir-maps` | The project's own checks on the final databases and netlists |
+| `make signoff` | Both levels from the checkout to GDS, the sign-off command at each level and the project's own checks; hours, outside CI |
 
 Open items stand in `signoff/pending` and `tb/pending`, each with its
 figure and reason.
