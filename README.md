@@ -36,7 +36,7 @@ views or on a slice Liberty view are estimates.
 | Idle standard-cell power | 15% of full load | 15.1%, missed, on stand-ins (routed slice run 22, placed top) | `make power-final` |
 | Quarter-load standard-cell power | 40% of full load | 47.8%, missed, on the same stand-ins | `make power-final` |
 | Static IR drop at 1.25 times full load | 3% per rail | 1.07% VDD, 1.05% VSS summed over both levels on stand-ins; the slice's own part 0.59% against its share of 0.5% | `make ir-maps` on slice run 22 and the placed top |
-| BIST on every SRAM, final netlist | passes | see sign-off `gatesim` below | slice run 26 |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: the `bist` run passes on the synthesized slice netlist from every start, and on the final one from seeds 1 and 3 and all ones; from seed 2 every final-netlist run stops at 1 ns on a spine assertion (signoff/pending); the top has no final netlist | slice run 26 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops pass; block: not run on final netlists | `make scan-sim` parts, slice run 26 |
 | No control output unknown after reset (Icarus) | passes | slice: 11 control bits known from the first edge after reset | `make reset-sim` parts, slice run 26 |
 | Slice size | about 24,000 placed instances | 20,483 synthesized cells; 22,571 logic cells routed | slice run 26 |
@@ -68,6 +68,10 @@ from a report, a review or a failing test, and CI runs coverage.
   register mean, against the 44 ps that sign-off allows at a port.
 * The power ratios are over their limits on the routed stand-ins. Half of
   full-load standard-cell power is in the clock trees.
+* The spine's assertions wait for a flag set by the first reset, but a
+  gate-level run from a random start overrides the flag's initializer, and
+  from seed 2 one assertion fires at the first clock edge of every run on
+  the final slice netlist.
 * The bench does not overflow the ring's forwarding FIFO, reset the ring
   while a frame is being forwarded, or reuse a bucket after a FENCE with
   the result port stalled.
