@@ -79,6 +79,19 @@ all over the slices, where the top has only M7 and the slices' M6 band::
 The overflowing nets are the pin nets of the north and south edges
 (``tc_key``, ``rg_out_data``, ``scan_out``), which stand on M7 over slices
 1, 2, 5 and 6. Global route now hands its congested result to the
-detailed router instead of stopping. The cause, and whether the pins need
-to move to the spine ends or their nets need M6 band routes planned by
-script, is open.
+detailed router instead of stopping. With that setting, the stage's own
+repair then ran for over an hour (``repair_design`` alone took 641 s,
+followed by an incremental route over the congested gcells) and was
+stopped without a result. The top therefore has no detailed route, GDS or
+whole sign-off run yet. The cause of the overflow, and whether the pins
+need to move to the spine ends or their nets need routes planned through
+the M6 band, is open.
+
+6 Not run
+=========
+
+Detailed routing, the ECO stage, the GDS and the final report of the top;
+the whole sign-off run of the top; flat timing; the block-level scan shift
+and reset simulations, power ratios and IR maps on final databases; and
+``make top-band-report``, which reports the top's wiring in the slices'
+M6 band, since it needs a routed top.
