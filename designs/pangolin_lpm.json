@@ -2,6 +2,7 @@
   "top": "pangolin_lpm",
   "files": [
     "rtl/lpm_pkg.sv",
+    "rtl/common/lpm_check_enable.sv",
     "rtl/common/lpm_clock_gate.sv",
     "rtl/common/lpm_frame_fifo.sv",
     "rtl/common/lpm_march_bist.sv",

@@ -102,6 +102,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_release.tcl
 export GPL_TIMING_DRIVEN    = 0
 else
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pin_cells.tcl
 export GPL_TIMING_DRIVEN    = 1
 endif
 
@@ -116,12 +117,10 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1*
 
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
-# The pins of the north and south edges stand on M7 over the slices, which
-# leave the top only M7 and their M6 band there. Global route kept about
-# 24,000 gcells of overflow over the slices after 30 rounds (run 19), so it
-# hands its congested result to the detailed router, which has the real
-# tracks, instead of stopping.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The cells of the north and south pins stand under their pins in the spine
+# (pin_cells.tcl), since a pin over a slice has only M7 down to the spine.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
 # Global placement leaves some of the ring node's output flops over slices 5
 # and 6, drawn by their pins on the south edge, and the nearest free rows

@@ -115,6 +115,35 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
 }
 
 # ----------------------------------------------------------------------------
+# Channel rows
+# ----------------------------------------------------------------------------
+
+# Over a slice the top has M7 and the slice's M6 band only, so a cell in a
+# channel beyond the band can reach a north or south pin over the next slice
+# only by a horizontal wire that has no layer. Run 19 left port buffers and
+# ring flops there, and global route overflowed on 24,396 gcells. The rows
+# beyond the band go, so those cells are placed in the spine and in the
+# channel rows beside the band. Over the slices the rows would be cut anyway.
+set band_depth $slice_height
+foreach obstruction [$slice_master getObstructions] {
+  if {[[$obstruction getTechLayer] getName] eq "M6"} {
+    set band_depth [expr {min($band_depth, [$obstruction yMin])}]
+  }
+}
+if {$band_depth <= 0 || $band_depth >= $slice_height} {
+  error "floorplan: no M6 band found in the [$slice_master getName] view"
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_y + $band_depth || [$box yMax] <= $slice_height - $band_depth} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed rows removed beyond the [um $band_depth] um M6 band"
+
+# ----------------------------------------------------------------------------
 # Tag SRAM
 # ----------------------------------------------------------------------------
 

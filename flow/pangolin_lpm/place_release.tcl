@@ -15,3 +15,6 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 utl::info FLW 968 "regions: $released fences released ahead of legalisation"
+
+# Port cells under their pins, as without fences
+source [file join [file dirname [info script]] pin_cells.tcl]

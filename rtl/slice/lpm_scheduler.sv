@@ -91,15 +91,15 @@ module lpm_scheduler #(
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Gate-level runs start every register at random, so the checks wait for
-  // the first reset.
+  // Checks wait for the first full reset
 
-  logic checking = 1'b0;
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      checking <= 1'b1;
-  end
+  lpm_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
   for (genvar m = 0; m < 6; m++) begin : g_check
     grant_one_hot: assert property (

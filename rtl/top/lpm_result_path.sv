@@ -360,15 +360,15 @@ module lpm_result_path
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Gate-level runs start every register at random, so the checks wait for
-  // the first reset.
+  // Checks wait for the first full reset
 
-  logic checking = 1'b0;
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (core_reset)
-      checking <= 1'b1;
-  end
+  lpm_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (core_reset),
+    .checking (checking)
+  );
 
   assert property (@(posedge clk) disable iff (core_reset || !checking) (pop & (pop - 1'b1)) == '0)
     else $error("more than one result queue picked");

@@ -34,14 +34,14 @@ module lpm_slot_pool
     core_reset <= core_reset_request;
   end
 
-  // Gate-level runs start every register at random, so the checks wait for
-  // the first reset.
-  logic checking = 1'b0;
+  // Checks wait for the first full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (core_reset)
-      checking <= 1'b1;
-  end
+  lpm_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (core_reset),
+    .checking (checking)
+  );
 
   // Slots form two halves of 64 (slot[6] is the half), and allocations take
   // the halves in turn. A half is therefore used at most every other cycle,
