@@ -119,7 +119,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
 # The cells of the north and south pins stand under their pins in the spine
 # (pin_cells.tcl), since a pin over a slice has only M7 down to the spine.
-export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Global route alone routes every pin net straight down M7 then, but with
+# the whole design it still sends about 150 of them along the die edge and
+# through the slices' obstructed M6 (about 780 overflowing gcells, run 20).
+# It hands that result to the detailed router, which sees the free M7
+# tracks, instead of stopping.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
 # Global placement leaves some of the ring node's output flops over slices 5

@@ -4,9 +4,12 @@
 
 # A north or south pin over a slice reaches the spine on M7 alone, because
 # the slice leaves the top no horizontal layer outside its M6 band. The cell
-# on the pin's net therefore goes into the spine row straight under the pin,
-# before legalisation, and the net is kept from repair, which would put
-# repeaters over the slice.
+# on the pin's net therefore stands in a spine row straight under the pin,
+# with its own pin in the pin's column, and is fixed there before
+# legalisation. A cell half a gcell off, as legalisation and mirroring left
+# them, made global route jog along the die edge over the slice (858
+# overflowing gcells in a trial on run 20). The net and the cell are kept
+# from repair, which would put repeaters over the slice.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
@@ -26,17 +29,44 @@ if {[llength $slice_boxes] != 8} {
 
 set south_top    [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMin] == 0 ? [$box yMax] : 0}}]]
 set north_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > 0 ? [$box yMin] : [$die yMax]}}]]
-set north_row ""
-set south_row ""
+set spine_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} continue
-  if {[$box xMin] > 0 || [$box xMax] < [$die xMax]} continue
-  if {$north_row eq "" || [$box yMin] > [[$north_row getBBox] yMin]} { set north_row $row }
-  if {$south_row eq "" || [$box yMin] < [[$south_row getBBox] yMin]} { set south_row $row }
+  if {[$box yMin] >= $south_top && [$box yMax] <= $north_bottom} {
+    lappend spine_rows [list [$box yMin] $row]
+  }
 }
-if {$north_row eq "" || $south_row eq ""} {
-  utl::error FLW 941 "pin cells: no spine row spans the die"
+set south_first [lmap pair [lsort -integer -index 0 $spine_rows] {lindex $pair 1}]
+set north_first [lreverse $south_first]
+set depth 4
+
+# The spine rows nearest an edge that reach under a pin
+proc rows_under {rows x depth} {
+  set found {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax]} { lappend found $row }
+    if {[llength $found] == $depth} break
+  }
+  return $found
+}
+
+# Taps and other fixed cells already in those rows
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc row_free {taken row left right} {
+  set y [[$row getBBox] yMin]
+  if {![dict exists $taken $y]} { return 1 }
+  foreach span [dict get $taken $y] {
+    lassign $span low high
+    if {$left < $high && $right > $low} { return 0 }
+  }
+  return 1
 }
 
 # ----------------------------------------------------------------------------
@@ -60,17 +90,33 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getName] ne "M7"} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       if {![over_slice $x $slice_boxes]} continue
-      set row [expr {[$box yMax] == [$die yMax] ? $north_row : $south_row}]
-      set site_width [[$row getSite] getWidth]
-      set row_x      [[$row getBBox] xMin]
+      set rows [rows_under [expr {[$box yMax] == [$die yMax] ? $north_first : $south_first}] $x $depth]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         set width [[$inst getMaster] getWidth]
-        set left  [expr {$row_x + (($x - $width / 2 - $row_x) / $site_width) * $site_width}]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $left [[$row getBBox] yMin]
-        $inst setPlacementStatus PLACED
+        set placed 0
+        foreach row $rows {
+          set site_width [[$row getSite] getWidth]
+          set row_x      [[$row getBBox] xMin]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x [[$row getBBox] yMin]
+          set term_box [$iterm getBBox]
+          set offset   [expr {([$term_box xMin] + [$term_box xMax]) / 2 - $x}]
+          set left     [expr {$row_x + round(double($x - $offset - $row_x) / $site_width) * $site_width}]
+          set right    [expr {$left + $width}]
+          if {$left < [[$row getBBox] xMin] || $right > [[$row getBBox] xMax]} continue
+          if {![row_free $taken $row $left $right]} continue
+          $inst setLocation $left [[$row getBBox] yMin]
+          $inst setPlacementStatus FIRM
+          $inst setDoNotTouch 1
+          dict lappend taken [[$row getBBox] yMin] [list $left $right]
+          set placed 1
+          break
+        }
+        if {!$placed} {
+          utl::error FLW 943 "pin cells: no free site under [$bterm getName] in the $depth spine rows next to it"
+        }
         incr moved
       }
       $net setDoNotTouch 1
@@ -78,4 +124,4 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-utl::info FLW 942 "pin cells: $moved cells moved under $held pins over the slices, their nets kept from repair"
+utl::info FLW 942 "pin cells: $moved cells fixed under $held pins over the slices, they and their nets kept from repair"
