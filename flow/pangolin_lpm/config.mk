@@ -127,6 +127,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
+# After the repair that follows global route, the incremental global route
+# of the repaired nets had not ended after 40 minutes with that overflow
+# (run 20), so the stage repairs nothing. Hold is repaired with the tree,
+# and setup by the ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Global placement leaves some of the ring node's output flops over slices 5
 # and 6, drawn by their pins on the south edge, and the nearest free rows
 # lie up to 100 um away in the spine. The legalizer's stock reach of 100

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_layers.tcl : global route layer range over the slices
+# route_layers.tcl : global route layer range and pin cells
 # ============================================================================
 
 # The global router blocks the top layer of its range over a macro wherever
@@ -12,3 +12,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M8 1.0
+
+# ----------------------------------------------------------------------------
+# Pin cells
+# ----------------------------------------------------------------------------
+
+# The cells under the north and south pins stay fixed, but their instance
+# dont_touch goes: it also forbids a buffer ahead of their inputs, and the
+# repair after global route stopped on one (RSZ-3006, run 20).
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 944 "route layers: dont_touch taken off $released fixed pin cells"
