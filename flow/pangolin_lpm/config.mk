@@ -129,8 +129,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
 # After the repair that follows global route, the incremental global route
 # of the repaired nets had not ended after 40 minutes with that overflow
-# (run 20), so the stage repairs nothing. Hold is repaired with the tree,
-# and setup by the ECO on the routed database.
+# (run 20), and the stock stage's last incremental route stops on any
+# overflow. make top-route therefore runs global_route.tcl in its place,
+# which repairs nothing: hold is repaired with the tree, and setup by the
+# ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global placement leaves some of the ring node's output flops over slices 5

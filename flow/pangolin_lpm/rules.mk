@@ -53,7 +53,15 @@ top-place: top-views
 top-cts:
 	$(TOP_ORFS) cts
 
+# Global route by the project's own stage script (see global_route.tcl),
+# then the flow's detailed route and fill
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_REPO)/flow/pangolin_lpm/global_route.tcl $(TOP_REPO)/flow/pangolin_lpm/route_layers.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/pangolin_lpm/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
+
 top-route:
+	$(TOP_ORFS) cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
 
 # The ECO swaps threshold-voltage flavours on the extracted routed database,
