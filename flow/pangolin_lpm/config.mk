@@ -134,6 +134,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 # which repairs nothing: hold is repaired with the tree, and setup by the
 # ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/route_top_layer.tcl
 
 # Global placement leaves some of the ring node's output flops over slices 5
 # and 6, drawn by their pins on the south edge, and the nearest free rows
