@@ -59,11 +59,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_REPO)/flow/pangolin_l
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/pangolin_lpm/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $@
 
-# Detailed routing takes 12 threads, the other stages 8.
 top-route:
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) route NUM_CORES=12
+	$(TOP_ORFS) route
 
 # The ECO swaps threshold-voltage flavours on the extracted routed database,
 # which needs no new wires. It reads 5_3_fillcell.odb, and its result
