@@ -8,8 +8,9 @@
 # with its own pin in the pin's column, and is fixed there before
 # legalisation. A cell half a gcell off, as legalisation and mirroring left
 # them, made global route jog along the die edge over the slice (858
-# overflowing gcells in a trial on run 20). The net and the cell are kept
-# from repair, which would put repeaters over the slice.
+# overflowing gcells in a trial on run 20). The net is kept from repair,
+# which would put repeaters over the slice, and so is the cell until global
+# route (route_layers.tcl).
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
