@@ -44,6 +44,10 @@ slice  25     f631e98   global route  -19.5     -84.0     -          0         -
 slice  26     f631e98   routed, ECO   +5.7      0         +2.7       0         1      12,294 core  07
 top    17     f631e98   clock tree    -479.7    -         +10.0      -         -      127,400 die  08
 top    19     f631e98   clock tree    -31.1     -         +9.8       24,396    -      127,400 die  08
+top    20     a91f270   placed        +4.6      0         -          -         -      127,400 die  09
+top    20     a91f270   clock tree    -69.4     -412.0    +9.3       -         -      127,400 die  09
+top    20     a91f270   global route  -189.4    -6,534.3  -10.0      750       -      127,400 die  09
+top    20     a91f270   routed        -         -         -          750       DRTNN  127,400 die  09
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -57,9 +61,10 @@ run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's
 hold repair, and top run 19's global route ended with the overflow shown
-(record 08). The RTL column names the commit whose RTL the run used; the
-RTL of commit f631e98 and the assertion changes after it are the same
-netlist.
+(record 08). Top run 20's detailed route was capped at two passes for
+time, and its DRC column gives the router's own count (record 09). The
+RTL column names the commit whose RTL the run used; the RTL of commit
+f631e98 and the assertion changes after it are the same netlist.
 
 2 Records
 =========
@@ -72,6 +77,8 @@ netlist.
 * 06: power ratios on the synthesized netlist
 * 07: slice clock tree, route, ECO and first whole sign-off
 * 08: top clock tree and first global route
+* 09: top global route over the slices, first detailed route, slice
+  assertion enable
 * excerpts: the worst paths of slice run 22 and top run 16, as reported
 
 3 Pictures

@@ -13,13 +13,16 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 ![Routed slice (run 26), M1 to M6 of its GDS](runs/lpm_slice_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The slice
-has reached GDS through the clock tree, routing and the ECO stage, and has
-had whole sign-off runs (slice run 26, run record 07). The top has its
-clock tree, and its first global route ended congested over the slices
-(top run 19, run record 08); it has no GDS and no whole sign-off run yet,
-so flat timing, the block-level scan and reset simulations, the power
-ratios and the IR maps on final databases have not been run. The table
-gives each target of the specification against the latest measured
+has reached GDS through the clock tree, routing and the ECO stage, and its
+latest whole sign-off run (on slice run 26) passes 25 checks and leaves
+`routing` and `clocks` open (run records 07 and 09). The top's global route
+now reaches the detailed router: the north and south pin nets route over
+the slices on M7, and the overflow fell from 24,396 gcells (top run 19) to
+750 along the die edge (top run 20, run record 09). Run 20's detailed
+route was stopped for time, so the top has no GDS and no whole sign-off
+run yet, and flat timing, the block-level scan and reset simulations, the
+power ratios and the IR maps on final databases have not been run. The
+table gives each target of the specification against the latest measured
 figure, with the run that gave it. Figures that rest on typical-only SRAM
 views or on a slice Liberty view are estimates.
 
@@ -29,18 +32,18 @@ views or on a slice Liberty view are estimates.
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.7 ps at SS, hold +2.7 ps at FF (sign-off `slack`, 36 of 36) | slice run 26, sign-off |
-| Setup and hold, top | met | after the clock tree -31.1 ps setup and +9.8 ps hold with placement parasitics; not routed | top run 19, record 08 |
+| Setup and hold, top | met | after the clock tree -69.4 ps setup and +9.3 ps hold with placement parasitics, -189.4 ps and -10.0 ps with global-route parasitics; not routed to the end | top run 20, record 09 |
 | SLVT share | 25% of instances a level | slice 19.43% of logic cells (18.00% with taps and fillers); top 0% (LVT and RVT only) | `make slvt-check` scripts on slice run 26 and top run 19 after the tree |
 | Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `check_gating.tcl` on slice run 26 and top run 19 after the tree |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
 | Idle standard-cell power | 15% of full load | 15.1%, missed, on stand-ins (routed slice run 22, placed top) | `make power-final` |
 | Quarter-load standard-cell power | 40% of full load | 47.8%, missed, on the same stand-ins | `make power-final` |
 | Static IR drop at 1.25 times full load | 3% per rail | 1.07% VDD, 1.05% VSS summed over both levels on stand-ins; the slice's own part 0.59% against its share of 0.5% | `make ir-maps` on slice run 22 and the placed top |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: the `bist` run passes on the synthesized slice netlist from every start, and on the final one from seeds 1 and 3 and all ones; from seed 2 every final-netlist run stops at 1 ns on a spine assertion (signoff/pending); the top has no final netlist | slice run 26 |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and the final slice netlist from three random starts and all ones (24 of 24); the top has no final netlist | slice run 26, sign-off of commit 348b371 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops pass; block: not run on final netlists | `make scan-sim` parts, slice run 26 |
 | No control output unknown after reset (Icarus) | passes | slice: 11 control bits known from the first edge after reset | `make reset-sim` parts, slice run 26 |
 | Slice size | about 24,000 placed instances | 20,483 synthesized cells; 22,571 logic cells routed | slice run 26 |
-| Top size | about 12,000 instances (ceiling 24,000) | 29,278 logic cells after the tree | top run 19 |
+| Top size | about 12,000 instances (ceiling 24,000) | 23,585 synthesized cells; 27,942 placed cells with taps (run 20, before the tree's 3,124 hold buffers) | top run 20 |
 
 The bench runs twelve tests on the RTL in about 16 s of simulation. A
 clean checkout of commit 925163f passed `make check` with an empty HOME
@@ -59,19 +62,28 @@ from a report, a review or a failing test, and CI runs coverage.
 
 ## Known weaknesses
 
-* The top's global route leaves about 24,000 gcells of overflow over the
-  slices, where the north and south pin nets have only M7 and the M6 band
-  (record 08). The top has not been routed in detail.
+* With the whole design, the top's global route still sends about 150 pin
+  nets of the north and south edges along the die edge and through the
+  slices' obstructed M6, although their own M7 columns are free; alone,
+  the same nets route straight down M7. The cause is not known, and the
+  detailed router has to resolve it (record 09).
+* The global router blocks M7 over each slice's M6 obstruction when M7
+  ends its layer range, so the top's global route runs to M8 at zero
+  capacity and the detailed route is held back to M7 by a hook.
+* The top's detailed route converges slowly: 15,076 violations after the
+  first pass, 3,014 after the second and 2,294 after the third, most of
+  them M6 shorts where those pin nets cross the slices (record 09).
 * The dispatch and configuration input registers of the slice are gated
   by their port's valid bit, and their gates are clocked two buffers later
   to meet the enable path. Those registers then stand 70 ps from the
-  register mean, against the 44 ps that sign-off allows at a port.
+  register mean, against the 44 ps that sign-off allows at a port. The
+  top's intake has the same structure, and its gate enable from `lk_valid`
+  is the top's worst setup endpoint (-70.0 ps after the tree).
 * The power ratios are over their limits on the routed stand-ins. Half of
   full-load standard-cell power is in the clock trees.
-* The spine's assertions wait for a flag set by the first reset, but a
-  gate-level run from a random start overrides the flag's initializer, and
-  from seed 2 one assertion fires at the first clock edge of every run on
-  the final slice netlist.
+* A scripted reroute of the slice's last router marker was tried and left
+  14 markers, so the slice keeps that marker and the script is not part of
+  the flow (record 09).
 * The bench does not overflow the ring's forwarding FIFO, reset the ring
   while a frame is being forwarded, or reuse a bucket after a FENCE with
   the result port stalled.
