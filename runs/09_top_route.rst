@@ -99,9 +99,19 @@ M2 to M7. The next route kept to M7 and converged slowly::
 After the second pass, 683 of the 3,014 markers were shorts on M6, where
 the pin nets that global route sent through the slices meet the slices'
 own M6 wiring. A full route would not have ended within the session, so
-it was stopped in its fourth pass. A second route, capped at two passes
-(``DETAILED_ROUTE_ARGS`` with ``-droute_end_iter 2``, 12 threads), was
-run to leave a routed database for the next run to continue from.
+it was stopped in its fourth pass. A second route, capped at three passes
+(``DETAILED_ROUTE_ARGS`` with ``-droute_end_iter 2``, 12 threads), gave
+the same counts and left a routed database for the next run to continue
+from. Its last pass, by layer::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0     90     84      0     60      0     62      0    613      1     14
+    eolKeepOut           0    336     39      0     47      0     51      0     24      0      6
+
+Of the 2,294 markers, the pin nets of the north and south edges are named
+in most (``scan_in`` 483, ``rg_in_data`` 253, ``scan_out`` 208,
+``tc_key`` 110), and the supply nets in 518. The edge overflow of global
+route is therefore the first thing to cure.
 
 5 Slice
 =======

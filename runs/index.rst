@@ -47,7 +47,7 @@ top    19     f631e98   clock tree    -31.1     -         +9.8       24,396    -
 top    20     a91f270   placed        +4.6      0         -          -         -      127,400 die  09
 top    20     a91f270   clock tree    -69.4     -412.0    +9.3       -         -      127,400 die  09
 top    20     a91f270   global route  -189.4    -6,534.3  -10.0      750       -      127,400 die  09
-top    20     a91f270   routed        -         -         -          750       DRTNN  127,400 die  09
+top    20     a91f270   routed        -         -         -          750       2,294  127,400 die  09
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -61,7 +61,7 @@ run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's
 hold repair, and top run 19's global route ended with the overflow shown
-(record 08). Top run 20's detailed route was capped at two passes for
+(record 08). Top run 20's detailed route was capped at three passes for
 time, and its DRC column gives the router's own count (record 09). The
 RTL column names the commit whose RTL the run used; the RTL of commit
 f631e98 and the assertion changes after it are the same netlist.

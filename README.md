@@ -19,8 +19,8 @@ latest whole sign-off run (on slice run 26) passes 25 checks and leaves
 now reaches the detailed router: the north and south pin nets route over
 the slices on M7, and the overflow fell from 24,396 gcells (top run 19) to
 750 along the die edge (top run 20, run record 09). Run 20's detailed
-route was stopped for time, so the top has no GDS and no whole sign-off
-run yet, and flat timing, the block-level scan and reset simulations, the
+route was capped at three passes for time and left 2,294 markers, so the
+top has no GDS and no whole sign-off run yet, and flat timing, the block-level scan and reset simulations, the
 power ratios and the IR maps on final databases have not been run. The
 table gives each target of the specification against the latest measured
 figure, with the run that gave it. Figures that rest on typical-only SRAM
@@ -72,7 +72,8 @@ from a report, a review or a failing test, and CI runs coverage.
   capacity and the detailed route is held back to M7 by a hook.
 * The top's detailed route converges slowly: 15,076 violations after the
   first pass, 3,014 after the second and 2,294 after the third, most of
-  them M6 shorts where those pin nets cross the slices (record 09).
+  them on those pin nets, 613 of them M6 shorts where the nets cross the
+  slices (record 09).
 * The dispatch and configuration input registers of the slice are gated
   by their port's valid bit, and their gates are clocked two buffers later
   to meet the enable path. Those registers then stand 70 ps from the
