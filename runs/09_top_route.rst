@@ -129,9 +129,38 @@ destroyed, ``-end_incremental``, ``detailed_route``). Rerouting
 ``net2781`` alone left 14 markers on it, and adding the 51 nets whose
 guides pass near the marker left 82. The script is not part of the flow.
 
-6 Not run
+6 GDS and sign-off
+==================
+
+The finish stage wrote a GDS from the capped route without the ECO stage
+(``runs/pangolin_lpm_routed.png``). On it, ``make slvt-check`` read 0% SLVT
+of 29,459 logic cells and ``make gating-check`` 96.04% of flops behind
+gates (5,692 of 5,927). ``make top-band-report`` read the top's M6 in the
+slices' bands: 37.0 and 36.3 um over slices 1 and 2, 523.5 and 301.8 um
+over slices 5 and 6, and under 360 um over the others.
+
+A sign-off run on that GDS was stopped before ``drc`` and ``mutants``
+ended, so it is not a whole run and wrote no row to ``runs/signoff.csv``.
+Of the checks that ended, these failed (``signoff/pending`` gives each):
+
+==========  ===============================================================
+Check       Figure
+==========  ===============================================================
+slack       setup -150.0 ps at SS (137 endpoints), hold -19.7 ps at FF
+clocks      port skew 83.2 ps at SS, clock slew 86.5 ps at TT
+routing     rule markers on M2 to M7, most on the edge pin nets
+lvs         50 shorts
+electrical  50 pins over the slew limit at SS, worst 0.911 ns
+crossings   three ring-to-core crossings without an entry
+gatesim     the slice leaf SRAM wrapper's assertion on the synthesized netlist
+==========  ===============================================================
+
+Placement, structure, equivalence, grid, parasitics, corners, macros,
+power, rtl and ir passed, and their pending rows were removed.
+
+7 Not run
 =========
 
-The top's ECO, GDS and final report; the top's whole sign-off run; flat
-timing; the block-level scan shift and reset simulations, power ratios and
-IR maps on final databases; and ``make top-band-report``.
+The top's ECO; the top's whole sign-off run; flat timing; the block-level
+scan shift and reset simulations, power ratios and IR maps on final
+databases.

@@ -89,3 +89,6 @@ f631e98 and the assertion changes after it are the same netlist.
 * ``lpm_slice_routed.png``: slice run 26, M1 to M6 of its GDS
   (``flow/scripts/layout_picture.py``)
 * ``pangolin_lpm_placed.png``: top run 16
+* ``pangolin_lpm_routed.png``: top run 20, M1 to M7 of its GDS, from the
+  detailed route capped at three passes and the finish stage without the
+  ECO (2,294 router markers remain)

@@ -19,12 +19,16 @@ latest whole sign-off run (on slice run 26) passes 25 checks and leaves
 now reaches the detailed router: the north and south pin nets route over
 the slices on M7, and the overflow fell from 24,396 gcells (top run 19) to
 750 along the die edge (top run 20, run record 09). Run 20's detailed
-route was capped at three passes for time and left 2,294 markers, so the
-top has no GDS and no whole sign-off run yet, and flat timing, the block-level scan and reset simulations, the
-power ratios and the IR maps on final databases have not been run. The
-table gives each target of the specification against the latest measured
-figure, with the run that gave it. Figures that rest on typical-only SRAM
-views or on a slice Liberty view are estimates.
+route was capped at three passes for time and left 2,294 markers, and its
+GDS was written without the ECO stage. A sign-off run on that GDS was
+stopped before `drc` and `mutants` ended, so the top has no whole sign-off
+run yet. Its checks that ended are in `signoff/pending` (slack, clocks,
+routing, lvs, electrical, crossings and gatesim open). Flat timing, the
+block-level scan and reset simulations, the power ratios and the IR maps
+on final databases have not been run. The table gives each target of the
+specification against the latest measured figure, with the run that gave
+it. Figures that rest on typical-only SRAM views or on a slice Liberty
+view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,9 +36,9 @@ views or on a slice Liberty view are estimates.
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.7 ps at SS, hold +2.7 ps at FF (sign-off `slack`, 36 of 36) | slice run 26, sign-off |
-| Setup and hold, top | met | after the clock tree -69.4 ps setup and +9.3 ps hold with placement parasitics, -189.4 ps and -10.0 ps with global-route parasitics; not routed to the end | top run 20, record 09 |
-| SLVT share | 25% of instances a level | slice 19.43% of logic cells (18.00% with taps and fillers); top 0% (LVT and RVT only) | `make slvt-check` scripts on slice run 26 and top run 19 after the tree |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `check_gating.tcl` on slice run 26 and top run 19 after the tree |
+| Setup and hold, top | met | sign-off on run 20's GDS (capped route, no ECO): setup -150.0 ps at SS (137 endpoints), hold -19.7 ps at FF; after the tree -69.4 ps and +9.3 ps | top run 20, record 09 |
+| SLVT share | 25% of instances a level | slice 19.43% of logic cells (18.00% with taps and fillers); top 0% of 29,459 logic cells (LVT and RVT only) | `make slvt-check` on slice run 26 and on top run 20's unfinished GDS database |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 26 and top run 20 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
 | Idle standard-cell power | 15% of full load | 15.1%, missed, on stand-ins (routed slice run 22, placed top) | `make power-final` |
 | Quarter-load standard-cell power | 40% of full load | 47.8%, missed, on the same stand-ins | `make power-final` |
@@ -46,9 +50,9 @@ views or on a slice Liberty view are estimates.
 | Top size | about 12,000 instances (ceiling 24,000) | 23,585 synthesized cells; 27,942 placed cells with taps (run 20, before the tree's 3,124 hold buffers) | top run 20 |
 
 The bench runs twelve tests on the RTL in about 16 s of simulation. A
-clean checkout of commit 925163f passed `make check` with an empty HOME
+clean checkout of commit c170200 passed `make check` with an empty HOME
 (bench and coverage at both levels, mutants, the slice flow through global
-placement and the early checks, 41 minutes at 4 jobs). Coverage is 98.6%
+placement and the early checks, 37 minutes at 4 jobs). Coverage is 98.6%
 of lines and 97.1% of branches at the top and 99.4% and 99.0% at the
 slice. The mutant checks catch 29 of 30 and 19 of 20 at the top and 29 of
 30 and 20 of 20 at the slice.
