@@ -84,6 +84,12 @@ from a report, a review or a failing test, and CI runs coverage.
   register mean, against the 44 ps that sign-off allows at a port. The
   top's intake has the same structure, and its gate enable from `lk_valid`
   is the top's worst setup endpoint (-70.0 ps after the tree).
+* The slice SRAM wrappers' `one_access_per_cycle` assertion waits for no
+  reset, and the top's gate-level runs on the synthesized netlist fail on
+  it from every start (signoff/pending, `pangolin_lpm:gatesim`).
+* Three ring-to-core crossings (`ring_crossing_reset`, `bad_frame_toggle`
+  and `overrun_toggle` into their synchronizers) have no crossing entry at
+  the top.
 * The power ratios are over their limits on the routed stand-ins. Half of
   full-load standard-cell power is in the clock trees.
 * A scripted reroute of the slice's last router marker was tried and left
