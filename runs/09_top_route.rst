@@ -155,6 +155,12 @@ crossings   three ring-to-core crossings without an entry
 gatesim     the slice leaf SRAM wrapper's assertion on the synthesized netlist
 ==========  ===============================================================
 
+The worst slew (``input162/A``, 0.911 ns against 0.32 ns) and the worst
+setup path (from ``scan_in[58]``) are both on pin nets that global route
+sent along the die edge, read from the final database: their cells stand
+under ``rg_in_data[24]`` and ``scan_in[58]``, and the nets are kept from
+repair, so the detour lengthens them unbuffered.
+
 Placement, structure, equivalence, grid, parasitics, corners, macros,
 power, rtl and ir passed, and their pending rows were removed.
 

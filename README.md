@@ -52,10 +52,10 @@ view are estimates.
 The bench runs twelve tests on the RTL in about 16 s of simulation. A
 clean checkout of commit c170200 passed `make check` with an empty HOME
 (bench and coverage at both levels, mutants, the slice flow through global
-placement and the early checks, 37 minutes at 4 jobs). Coverage is 98.6%
-of lines and 97.1% of branches at the top and 99.4% and 99.0% at the
-slice. The mutant checks catch 29 of 30 and 19 of 20 at the top and 29 of
-30 and 20 of 20 at the slice.
+placement and the early checks, 37 minutes at 4 jobs). In that run, coverage is
+98.6% of lines and 97.0% of branches at the top and 99.4% and 98.9% at the
+slice, and the mutant checks catch 29 of 30 and 19 of 20 at the top and 29
+of 30 and 20 of 20 at the slice.
 
 ## RTL freeze
 
