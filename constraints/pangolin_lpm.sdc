@@ -131,11 +131,13 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # arrival (874 ps at SS in top run 17) at the full budget, it reached the
 # slices' clock pins 480 ps late, and counted from the clock edge, it drew
 # 870 ps of hold buffers onto every scan enable (run 18), so the flow counts
-# it from the mean with no delay.
+# it from the mean with no delay. Only its setup is cut in the flow: its
+# hold, from the same mean as in shift mode, gets repaired (top run 27 left
+# -25.4 ps on scan_en into u_reset, which the port's buffer drives directly).
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {[info exists ::env(LPM_SCAN_EN_FREE)] && $::env(LPM_SCAN_EN_FREE)} {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -73,6 +73,7 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.35
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(SLICE_FLOW_DIR)/pdn_sram_vias.tcl
 
 # Slice routes M1 to M6. M6 in the south third is the top's.
 export MIN_ROUTING_LAYER = M2

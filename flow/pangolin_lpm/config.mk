@@ -89,8 +89,19 @@ export MAX_ROUTING_LAYER   = M7
 # Hold is repaired only with the tree, since the top has no repair after
 # routing. A margin of 35 ps ran out of buffers (RSZ-0060 at 5,941 hold
 # buffers, top trial 25), so the input ports get theirs in cts_repair.tcl.
-export HOLD_SLACK_MARGIN   = 10
-export SETUP_SLACK_MARGIN  = 0
+# At 10 ps, scan paths between the port registers of slices 3 and 7, whose
+# clocks stand 100 ps apart at FF, missed by up to 5.2 ps at sign-off (top
+# run 27).
+export HOLD_SLACK_MARGIN   = 15
+
+# Repair aims 20% under the slew and capacitance limits, since placement
+# estimates left 13 pins over the slew limit at SS once routed (top run 27)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# Three result-queue paths missed setup by 3.7 ps at sign-off with no margin
+# (top run 27)
+export SETUP_SLACK_MARGIN  = 10
 
 # Port registers, intake, result side, TCAM pairing and ring node can be
 # fenced where their pins are (TOP_FENCES=1). The fences stretch the

@@ -16,8 +16,9 @@ source $::env(TOP_SDC)
 # estimate to the routed sign-off (scan_in[92] at FF, -23.8 ps, and
 # tc_result[21] at SS, -19.3 ps, in top run 24). The core clock's inputs
 # are taken 35 ps earlier from here on in the flow (4_cts.sdc keeps it), so
-# repair buffers them. Sign-off reads the committed SDC.
-set_input_delay {*}$core -min -35 [concat $lookup_in $result_in $tcam_in $core_scan_in]
+# repair buffers them. Sign-off reads the committed SDC. scan_en joins them,
+# since the port's buffer drives u_reset's flops directly.
+set_input_delay {*}$core -min -35 [concat $lookup_in $result_in $tcam_in $core_scan_in [get_ports scan_en]]
 estimate_parasitics -placement
 
 # Tag SRAM clock gates
@@ -33,6 +34,14 @@ estimate_parasitics -placement
 # buffer string on every slice output. Tree buffers ahead of each slice
 # clock pin bring it to within 10 ps.
 align_block_clocks lpm_slice clk $::slice_latency BUFx12_ASAP7_75t_L 10.0
+estimate_parasitics -placement
+
+# Slew and capacitance
+# Repair at placement left 13 data pins up to 72 ps over the 320 ps slew
+# limit at SS once routed (clock gate enables and reset fan-out, top run
+# 27). The tree's hold buffers add load too, so repair runs again here
+# with the margins of config.mk.
+repair_design_helper
 estimate_parasitics -placement
 
 # Setup and hold

@@ -74,6 +74,29 @@ proc row_free {taken row left right} {
 # Move
 # ----------------------------------------------------------------------------
 
+# The router lifts a pin from the centre of its upright M1 bar onto the
+# nearest M7 track. With the bounding box of an L-shaped pin in the pin's
+# column instead, 41 north nets of top run 24 landed one track aside and
+# jogged back on M6 over the slice.
+proc bar_offset {mterm} {
+  set best ""
+  set height 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M1"} continue
+      set tall [expr {[$box yMax] - [$box yMin]}]
+      if {$tall > $height} {
+        set height $tall
+        set best [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 939 "pin cells: [[$mterm getMaster] getName]/[$mterm getName] has no M1 shape"
+  }
+  return $best
+}
+
 proc over_slice {x boxes} {
   foreach box $boxes {
     if {$x > [$box xMin] && $x < [$box xMax]} { return 1 }
@@ -83,6 +106,7 @@ proc over_slice {x boxes} {
 
 set moved 0
 set held  0
+set worst 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
@@ -97,13 +121,11 @@ foreach bterm [$block getBTerms] {
         if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         set width [[$inst getMaster] getWidth]
         set placed 0
+        set offset [bar_offset [$iterm getMTerm]]
         foreach row $rows {
           set site_width [[$row getSite] getWidth]
           set row_x      [[$row getBBox] xMin]
           $inst setOrient [$row getOrient]
-          $inst setLocation $x [[$row getBBox] yMin]
-          set term_box [$iterm getBBox]
-          set offset   [expr {([$term_box xMin] + [$term_box xMax]) / 2 - $x}]
           set left     [expr {$row_x + round(double($x - $offset - $row_x) / $site_width) * $site_width}]
           set right    [expr {$left + $width}]
           if {$left < [[$row getBBox] xMin] || $right > [[$row getBBox] xMax]} continue
@@ -113,6 +135,7 @@ foreach bterm [$block getBTerms] {
           $inst setDoNotTouch 1
           dict lappend taken [[$row getBBox] yMin] [list $left $right]
           set placed 1
+          set worst [expr {max($worst, abs($left + $offset - $x))}]
           break
         }
         if {!$placed} {
@@ -126,3 +149,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 942 "pin cells: $moved cells fixed under $held pins over the slices, they and their nets kept from repair"
+utl::info FLW 938 [format "pin cells: M1 bars at most %.3f um from their pin's track" [expr {$worst / double([$block getDbUnitsPerMicron])}]]

@@ -60,20 +60,27 @@ foreach bterm [$block getBTerms] {
   }
   set iterm [lindex $iterms 0]
 
-  # Both ends in one gcell column
+  # The gcell columns of both ends, which differ where the pin's track
+  # lies within a bar's half-site of a column edge (11 nets of top run 27)
   set pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
   set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
   set cell_box [$iterm getBBox]
   set cell_x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
   set cell_y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
   lassign [gcell_span $grid_x $pin_x [$die xMax]] x_low x_high
-  if {$cell_x < $x_low || $cell_x >= $x_high} {
+  lassign [gcell_span $grid_x $cell_x [$die xMax]] cell_x_low cell_x_high
+  if {$cell_x_high < $x_low || $cell_x_low > $x_high} {
     incr kept
     continue
   }
+  set x_low  [expr {min($x_low, $cell_x_low)}]
+  set x_high [expr {max($x_high, $cell_x_high)}]
+
+  # A strap on the pin's own track. A strap elsewhere in the column is
+  # only an obstruction there (pins stand 0.5 um clear of the straps).
   set clear 1
   foreach strap $straps {
-    if {[lindex $strap 0] < $x_high && [lindex $strap 1] > $x_low} {
+    if {[lindex $strap 0] <= [$shape xMax] && [lindex $strap 1] >= [$shape xMin]} {
       set clear 0
     }
   }
