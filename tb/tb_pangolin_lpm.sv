@@ -1575,6 +1575,7 @@ module tb_pangolin_lpm;
 
     reg_expect(REG_BIST_FAIL_LO, 32'h0, 32'hFFFF_FFFF, "BIST fail bits 0 to 31");
     reg_expect(REG_BIST_FAIL_HI, 32'h0, 32'h0001_FFFF, "BIST fail bits 32 to 48");
+    bist_listing("BIST with results held");
     cycles(200);
     stream_stop();
     wait_quiet("after BIST");
@@ -1617,6 +1618,61 @@ module tb_pangolin_lpm;
   task automatic bist_clean(string what);
     reg_expect(REG_BIST_FAIL_LO, 32'h0, 32'hFFFF_FFFF, {what, ", fail bits 0 to 31"});
     reg_expect(REG_BIST_FAIL_HI, 32'h0, 32'h0001_FFFF, {what, ", fail bits 32 to 48"});
+    bist_listing(what);
+  endtask
+
+  function automatic string bist_sram_name(int index);
+    int slice = index / 6;
+    int memory = index % 6;
+    if (index == 6 * SLICES)
+      return "u_tag_sram";
+    if (memory == 0)
+      return $sformatf("u_slice_%0d.u_root_sram", slice);
+    if (memory == 5)
+      return $sformatf("u_slice_%0d.u_leaf_sram", slice);
+    return $sformatf("u_slice_%0d.g_node[%0d].u_node_sram", slice, memory - 1);
+  endfunction
+
+  // One line for each SRAM's fail bit. The checks stay with bist_clean, and a
+  // register that gives no response lists its SRAMs as unread.
+  task automatic bist_listing(string what);
+    int        srams = 6 * SLICES + 1;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit        low_ok;
+    bit        high_ok;
+    bit [63:0] bits;
+    bit        read_ok;
+    string     outcome;
+    int        failed = 0;
+    int        unread = 0;
+
+    reg_read_maybe(REG_BIST_FAIL_LO, RESPONSE_TIMEOUT, low, low_ok);
+    if (!low_ok)
+      fail($sformatf("no response to REG_READ %h", REG_BIST_FAIL_LO));
+    reg_read_maybe(REG_BIST_FAIL_HI, RESPONSE_TIMEOUT, high, high_ok);
+    if (!high_ok)
+      fail($sformatf("no response to REG_READ %h", REG_BIST_FAIL_HI));
+    bits = {high, low};
+
+    $display("BIST listing: %s", what);
+    for (int index = 0; index < srams; index++) begin
+      read_ok = index < 32 ? low_ok : high_ok;
+      if (!read_ok) begin
+        outcome = "unread";
+        unread++;
+      end else if (bits[index]) begin
+        outcome = "fail";
+        failed++;
+      end else begin
+        outcome = "pass";
+      end
+      $display("BIST sram %0d %s %s", index, bist_sram_name(index), outcome);
+    end
+    if (unread == 0)
+      $display("BIST summary: %0d SRAMs, %0d failed", srams, failed);
+    else
+      $display("BIST summary: %0d SRAMs, %0d failed, %0d unread", srams, failed, unread);
   endtask
 
   // Lookups taken at the edge of the BIST write or the one after it, on an
