@@ -12,22 +12,18 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 
 ![Routed block, top run 27 with slice run 30: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
-The slice is signed off and the block is **not**. Slice run 30 gives
-SIGNOFF PASS with 28 checks passed (run record 14): its port skew is now
-37.5 ps against 44.45 ps, because the two valid bits that enable the input
-registers' clock gates get half the period at the top and half inside the
-slice, and the gates are no longer clocked late. Top run 27 ends SIGNOFF OPEN
-with 23 checks passed (`levels` passes now that the slice does), and
-`routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` stay open
-(`signoff/pending`). Its setup is -3.7 ps at SS and its functional hold
--5.2 ps at FF, against -47.1 ps and -23.8 ps in top run 24. The five-track
-edge pins that run 27 tried left 769 router markers, and the flow is back
-to one-track pins. Slice run 30 and top run 27 ran stage by stage from the
-working checkout at the commits named below, not as one `make signoff` in a
-clean clone, and the flow at the latest commit has not been run to GDS.
-Of the project's own checks on the final netlists, the scan shift, the
-four-state reset simulation, the SLVT and gating shares and the IR maps
-pass, and the power ratios and flat timing fail. CI (`.ci/run`, `make -j 3
+The slice is signed off and the block is **not**. One `make signoff` in a
+clean clone of commit 49c86ed (run record 15) gave slice run 31 SIGNOFF
+PASS with 28 checks passed, and top run 28 SIGNOFF OPEN with 22 checks
+passed: `routing`, `drc` and `lvs` stay open on M6 shorts of north and south
+pin nets at the slice edges, `slack` on -17.2 ps of setup at SS (hold is now
+met), `clocks` on port skew (61.5 ps) and clock slew, and `electrical` on 3
+input slews (`signoff/pending`). Of the project's own checks on the final
+netlists, the scan shift, the four-state reset simulation, the SLVT and
+gating shares and the IR maps pass, and the power ratios and flat timing
+fail. Figures in the table below that name top run 27 or slice run 30 are
+from record 14 and were not all remeasured; record 15 gives run 28's.
+CI (`.ci/run`, `make -j 3
 check`) passed on a clean clone of commit 224bbd8 with an empty HOME in
 15 minutes 24 seconds (and on commit c2682c5 in 20 minutes, beside a
 detailed route of the top).
