@@ -82,6 +82,9 @@ slice  30     a50d404   routed, ECO   +5.3      0         +5.8       0         0
 top    26     3deea45   global route  -42.4     -2,361.2  -13.3      71        -      127,400 die  14
 top    27     9d84b1e   clock tree    +0.4      0         +9.9       -         -      127,400 die  14
 top    27     9d84b1e   routed, ECO   -3.7      -10.5     -5.2       71        789    127,400 die  14
+slice  31     9d84b1e   routed, ECO   +5.3      0         +5.8       0         0      12,294 core  15
+top    28     9d84b1e   clock tree    -         -         -          -         -      127,400 die  15
+top    28     9d84b1e   routed, ECO   -17.2     -50.4     +6.2       72        150    127,400 die  15
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -112,6 +115,11 @@ RTL of 171b6fb); their setup and hold come from their whole sign-off runs
 (record 14); their setup and hold come from their whole sign-off runs, and
 top run 27's DRC column is the router's own count, 769 of them from its
 five-track pins. Trials 25 and 25f and run 26 stopped at the stage shown.
+Slice run 31 and top run 28 were built by ``make signoff`` in a clean clone
+of commit 49c86ed (flow of 45b79ac, RTL of 9d84b1e, record 15); their setup
+and hold come from their whole sign-off runs, and top run 28's DRC column is
+the router's own count. Top run 28's tree-stage slacks were not read from
+its logs, so that row gives only the stage.
 
 2 Records
 =========
@@ -137,6 +145,8 @@ five-track pins. Trials 25 and 25f and run 26 stopped at the stage shown.
   and the slews at the top (trials 25 and 25f, runs 26 and 27), a new
   detailed route on the routed top, bench gaps and the ring node fix, scan
   enable timing, power by cell class
+* 15: ``make signoff`` from a clean clone of 49c86ed (slice run 31 signed
+  off, top run 28 open)
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top run
   27, as reported
@@ -147,10 +157,10 @@ five-track pins. Trials 25 and 25f and run 26 stopped at the stage shown.
 The pictures are drawn by ``flow/scripts/layout_picture.py`` from the
 databases named in their titles (``make pictures``).
 
-* ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 30,
+* ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 31,
   SRAMs, cells by unit, the lane fences and the spine-edge pins
-* ``pangolin_lpm_placed.png`` and ``pangolin_lpm_routed.png``: top run 27
-  with slice run 30, slices, tag SRAM, spine cells by unit, and the north
+* ``pangolin_lpm_placed.png`` and ``pangolin_lpm_routed.png``: top run 28
+  with slice run 31, slices, tag SRAM, spine cells by unit, and the north
   and south M7 pin nets
 * ``ir_lpm_slice_VDD.png``, ``ir_lpm_slice_VSS.png``,
   ``ir_pangolin_lpm_VDD.png`` and ``ir_pangolin_lpm_VSS.png``: static drop

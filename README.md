@@ -10,7 +10,7 @@ block is built as eight hardened slice partitions (`lpm_slice`, 24 walk
 contexts and six SRAMs each) in two rows, with the top logic (`pangolin_lpm`)
 and the tag SRAM in a spine between them: 49 SRAMs in all.
 
-![Routed block, top run 27 with slice run 30: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
+![Routed block, top run 28 with slice run 31: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
 The slice is signed off and the block is **not**. One `make signoff` in a
 clean clone of commit 49c86ed (run record 15) gave slice run 31 SIGNOFF
@@ -40,15 +40,15 @@ view are estimates.
 | Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, RTL of 9d84b1e |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; port skew 37.5 ps against 44.45 ps; SIGNOFF PASS | slice run 30, sign-off, record 14 |
-| Setup and hold, top | met | setup -3.7 ps at SS (3 endpoints), hold -5.2 ps at FF (3 endpoints); in shift mode hold -20.6 to -25.4 ps on `scan_en` into the reset logic | top run 27, sign-off, record 14 |
-| Flat timing across the hierarchy | met | setup -47.9 ps at SS across the slice boundary (configuration data to the far slices), hold -5.2 ps at FF, and -23.8 ps at FF in shift; +5.3 ps and +5.8 ps inside the slices | `make flat-timing` on top run 27 and slice run 30 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 31, sign-off, record 15 (commit 49c86ed) |
+| Setup and hold, top | met | setup -17.2 ps at SS (7 endpoints, a result queue's count to the pick's age bits); hold +6.2 ps, met in both modes at every corner; port skew 61.5 ps at SS against 44.45 ps | top run 28, sign-off, record 15 (commit 49c86ed) |
+| Flat timing across the hierarchy | met | setup -58.8 ps at SS func, the five worst from `scan_in` ports to slice scan flops' SI pins; hold -1.5 ps at FF; +5.3 ps inside the slices | `make flat-timing` on top run 28 and slice run 31, record 15 |
 | SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 29,152 (LVT and RVT only) | `make slvt-check` on slice run 30 and top run 27 |
 | Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check`, the same runs |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 31.6%, missed (slices 18.9%, top 53.2%; 32.697 mW at full load) | `make power-final` on top run 27 and slice run 30 |
-| Quarter-load standard-cell power | 40% of full load | 59.0%, missed (slices 53.7%, top 67.9%) | `make power-final`, the same netlists |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.801% VDD, 1.514% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 27 and slice run 30 |
+| Idle standard-cell power | 15% of full load | 31.5%, missed (slices 18.9%, top 52.8%) | `make power-final` on top run 28 and slice run 31, record 15 |
+| Quarter-load standard-cell power | 40% of full load | 58.9%, missed (slices 53.7%, top 67.7%) | `make power-final`, the same netlists, record 15 |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.735% VDD, 1.536% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 28 and slice run 31, record 15; the IR pictures in `runs/` are still top run 27's |
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); the bench does not yet list each SRAM's fail bit | slice run 30 and top run 27, sign-off |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 30 and top run 27 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
