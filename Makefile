@@ -9,7 +9,7 @@ JOBS      ?= 8
 
 export FLOW_HOME
 
-.PHONY: all check bench mutants early signoff signoff-summary handoff clean
+.PHONY: all check bench mutants mutants-top mutants-slice early signoff signoff-summary handoff clean
 
 all: check
 
@@ -30,9 +30,18 @@ bench:
 	$(SIGNOFF) run signoff/pangolin_lpm.toml --only lock,design,bench,coverage -j $(JOBS) --out $(BUILD)/signoff/bench_pangolin_lpm
 	$(SIGNOFF) run signoff/lpm_slice.toml --only lock,design,bench,coverage -j $(JOBS) --out $(BUILD)/signoff/bench_lpm_slice
 
-mutants:
-	$(SIGNOFF) run signoff/pangolin_lpm.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants_pangolin_lpm
-	$(SIGNOFF) run signoff/lpm_slice.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants_lpm_slice
+# The top's mutants take three times the slice's, so the two levels run
+# side by side, each with its own job count.
+MUTANT_TOP_JOBS   ?= $(JOBS)
+MUTANT_SLICE_JOBS ?= $(JOBS)
+
+mutants: mutants-top mutants-slice
+
+mutants-top:
+	$(SIGNOFF) run signoff/pangolin_lpm.toml --only mutants -j $(MUTANT_TOP_JOBS) --out $(BUILD)/signoff/mutants_pangolin_lpm
+
+mutants-slice:
+	$(SIGNOFF) run signoff/lpm_slice.toml --only mutants -j $(MUTANT_SLICE_JOBS) --out $(BUILD)/signoff/mutants_lpm_slice
 
 # ============================================================================
 # Early constraint checks
@@ -60,6 +69,7 @@ include flow/flat/rules.mk
 include flow/targets/rules.mk
 include flow/ir/rules.mk
 include flow/handoff/rules.mk
+include formal/rules.mk
 
 # ============================================================================
 # Layout pictures
