@@ -273,6 +273,30 @@ foreach pin [all_registers -clock_pins] {
 lappend figures unclocked $unclocked
 if {$unclocked} { fail "$unclocked register clock pins see no clock on their active edge" }
 
+# ----------------------------------------------------------------------------
+# Scan data in the functional mode
+# ----------------------------------------------------------------------------
+# The functional SDC holds scan_en at 0 by case analysis, and the tester holds
+# the scan ports still. A scan flop's SI pin is left out only where the timer
+# finds that flop's SE pin at a constant 0, so a scan mux that the case
+# analysis does not reach stays timed.
+if {$mode eq "func"} {
+    set held {}
+    set live 0
+    foreach pin [get_pins -hierarchical */SI] {
+        set enable [sta::find_pin "[get_full_name [$pin instance]]/SE"]
+        if {$enable ne "NULL" && [sta::pin_sim_logic_value $enable] eq "0"} {
+            lappend held $pin
+        } else {
+            incr live
+        }
+    }
+    if {![llength $held] && !$live} { stop "no scan flop SI pin found" }
+    if {[llength $held]} { set_false_path -to $held }
+    lappend figures scan_data_held [llength $held] scan_data_timed $live
+    puts "flat_timing: [llength $held] SI pins with SE at 0 left out, $live timed"
+}
+
 # Drivers without a net (the tree's dummy loads) carry no parasitics
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
