@@ -69,6 +69,7 @@ include flow/flat/rules.mk
 include flow/targets/rules.mk
 include flow/ir/rules.mk
 include flow/handoff/rules.mk
+include formal/rules.mk
 
 # ============================================================================
 # Layout pictures

@@ -424,8 +424,8 @@ forwarding FIFO. A response frame starts only when that FIFO is empty and
 ``rg_out_valid`` was low in the previous cycle, so it never splits a frame.
 Forwarded words that arrive while the response is being sent wait in the
 FIFO and follow it after an idle cycle. The FIFO never overflows. A proof
-on the ring node with every other input free (sby, ``abc pdr``, run once
-outside the repository's checks) finds at most 6 of its 8 words filled, so
+on the ring node with every other input free (``make proofs``, SymbiYosys
+with ``abc pdr``) finds at most 6 of its 8 words filled, so
 ``ERROR[4]`` comes from the request crossing alone.
 
 7.4 Bad frames and overflow

@@ -126,9 +126,13 @@ frame.
 * The bench keeps `rg_out_data` in 2-state variables, so in gate
   simulation an unknown bit on the ring output reads as 0, a BIST fail bit
   included.
-* The ring node's rollback for a full forwarding FIFO is dead logic: a
-  proof shows that the FIFO never fills. The proof files and the two
-  mutant proofs of record 14 are not in the repository.
+* The ring node's rollback for a full forwarding FIFO is dead logic:
+  `make proofs` shows that the FIFO never fills (`formal/README.rst`).
+* The table port's command register reset mutant is proved unobservable
+  only with the slice's gate enable `active` left out of the comparison;
+  the mutant raises that enable for one more cycle after each slice reset,
+  and whether that clock edge changes another unit of slice 0 is not
+  proved (`formal/README.rst`, section 3).
 * RTL changes in assertions alone change the synthesized netlists through
   the mapper (record 10).
 * The integration notes still give some figures from top run 24 and slice
@@ -181,6 +185,7 @@ KLayout and Python 3 with docutils.
 | `make slice-final`, `make top-final` | Each level to GDS, with the ECO stage on the routed database |
 | `make slice-abstract` | The slice's LEF and one Liberty view a corner, for the top |
 | `make scan-sim reset-sim flat-timing slvt-check gating-check power-final ir-maps` | The project's own checks on the final databases and netlists |
+| `make proofs` | Formal proofs (SymbiYosys, `abc pdr`) that the ring node's forwarding FIFO never overflows and that the two surviving table port mutants change no output, each with a control that must fail; about two minutes, outside CI |
 | `make signoff` | Both levels from the checkout to GDS, the sign-off command at each level and the project's own checks; hours, outside CI |
 | `make power-breakdown` | Standard-cell power of each final-netlist run by cell class |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels with a manifest, read back in OpenROAD |
