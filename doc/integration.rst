@@ -43,8 +43,8 @@ South  M7    263   ``rg_*`` (66), ``clk``, ``ring_clk``, ``rst_n``,     x = 128.
 ====== ===== ===== ==================================================== ====================== ========
 
 Every pin is one track wide and 1 um long, on its layer's track grid (48 nm
-pitch on M4 from y = 0.012 um, 64 nm on M7 from x = 0.016 um), and no two
-pins of an edge are closer than two tracks. The floorplan script
+pitch on M4 from y = 0.012 um, 64 nm on M7 from x = 0.016 um), and the
+floorplan puts no two pins of an edge closer than two tracks. Its script
 (``flow/pangolin_lpm/floorplan.tcl``) spreads each edge's pins evenly in
 name order and moves an M7 pin to the next track at least 0.5 um clear of
 the block's M7 supply straps. On the south edge the ring pins come first
@@ -53,7 +53,12 @@ from the west, then the first 31 scan pairs (in, out), then ``rst_n``
 ``ring_rst_n`` over the channel between slices 5 and 6, then the remaining
 scan pairs. The cell on each north and south pin's net stands in the spine
 straight under its pin (``pin_cells.tcl``), placed by its tallest M1 bar,
-which top run 28 puts at most 0.027 um off the pin's track.
+which top run 28 puts at most 0.027 um off the pin's track. The router's
+stack from the cell can still reach M7 one track beside the pin. Where it
+does, the ECO stage moves the pin one track onto the wire
+(``eco_pin_tracks.tcl``), so a pin can stand one track from its spread
+position and one track from its neighbour (57 pins in the trial on top run
+29's route, run record 17). The hand-off LEF gives the final positions.
 
 Each slice has its 188 pins on M5 along its spine edge, from x = 0.780 to
 99.180 um of its 117.234 um width, at least two tracks (96 nm) apart (slice
