@@ -5,13 +5,13 @@
 # Runs on 5_4_eco.odb after the via respacing and writes it back. The
 # detailed router runs each north and south pin net's long M7 wire on the
 # track where its cell's via stack reaches M7, and where that is not the
-# pin's own track it joins the pin by an M6 jog and two V6 cuts just inside
-# the die edge. There the slice below reserves M6, so each such jog shorts
-# with the slice's obstruction and supply pin (57 nets in top runs 28 and
-# 29). Each jogged pin moves one track onto its wire, and the jog, its cuts
-# and the short M7 piece go. The pins stay on M7 tracks, one track
-# or more apart and clear of the straps, and no wire outside the edge band
-# changes.
+# pin's own track it joins the pin by an M6 jog and two V6 cuts over the
+# slice, which reserves M6 there, so each such jog shorts with the slice's
+# obstruction or supply pin (57 nets in top runs 28 to 30). Each jogged pin
+# moves one track onto its wire, and the jog, its cuts and the M7 pieces
+# between the jog and the pin go. The pins stay on M7 tracks, one track or
+# more apart and clear of the straps, and no wire changes between the jog
+# and the spine.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 
@@ -21,7 +21,18 @@ set die   [$block getDieArea]
 set m6    [$tech findLayer M6]
 set m7    [$tech findLayer M7]
 set pitch [$m7 getPitch]
-set band  [expr {3 * [$block getDbUnitsPerMicron]}]
+
+# Jogs count where they stand over a slice, whose M6 is reserved
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+}
+proc over_block {x y blocks} {
+  foreach box $blocks {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
 
 # Wire as a list of paths: layer, wire type, and its points, vias and
 # patches. The decoder does not hand out a patch's offsets in Tcl, so they
@@ -173,7 +184,7 @@ foreach entry $edge_pins {
     continue
   }
 
-  # The M6 jog in the edge band, from the wire's track to the pin's
+  # The M6 jog over a slice, from the wire's track to the pin's
   set jog_y ""
   set wire_x ""
   foreach path $paths {
@@ -184,8 +195,7 @@ foreach entry $edge_pins {
     lassign [lindex $points 0] x1 y1
     lassign [lindex $points 1] x2 y2
     if {$y1 != $y2} continue
-    set inside [expr {$north ? [$die yMax] - $y1 < $band : $y1 - [$die yMin] < $band}]
-    if {!$inside} continue
+    if {![over_block $x1 $y1 $blocks]} continue
     if {$x1 == $pin_x} { set wire_x $x2 } elseif {$x2 == $pin_x} { set wire_x $x1 } else continue
     set jog_y $y1
   }
@@ -213,9 +223,14 @@ foreach entry $edge_pins {
     set at_jog [expr {$y1 == $jog_y && ($x1 == $pin_x || $x1 == $wire_x)}]
     if {$at_jog && ($layer eq $m6 || [path_vias $path])} continue
     if {$layer eq $m7 && $x1 == $pin_x && [llength $points] == 2 && ![path_vias $path]} {
-      set ends [list $y1 [lindex $points 1 1]]
-      if {$jog_y in $ends} {
-        set reach [expr {[lindex $ends 0] == $jog_y ? [lindex $ends 1] : [lindex $ends 0]}]
+      set low  [expr {min($y1, [lindex $points 1 1])}]
+      set high [expr {max($y1, [lindex $points 1 1])}]
+      if {$north && $low >= $jog_y} {
+        if {$reach eq "" || $high > $reach} { set reach $high }
+        continue
+      }
+      if {!$north && $high <= $jog_y} {
+        if {$reach eq "" || $low < $reach} { set reach $low }
         continue
       }
     }
