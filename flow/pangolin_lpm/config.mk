@@ -150,12 +150,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/route_top_layer.tcl
 
-# The router cannot remove the edge pin jogs over the slices (171 markers),
-# which the ECO stage removes instead, and with them it would run all 64
-# passes at 4 to 10 minutes each after the first four (2 h 45 min at 10
-# threads). In top run 30 the other markers fell to about 8 by the seventh
-# pass.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The router cannot remove the edge pin jogs over the slices (156 to 171
+# markers), which the ECO stage removes instead, and with them it runs all
+# 64 passes. In top run 30 (4 h 25 min at 10 threads) the other markers
+# were 3 after pass 10 and none after pass 20, and the last 44 passes took
+# 50 minutes.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Global placement leaves some of the ring node's output flops over slices 5
 # and 6, drawn by their pins on the south edge, and the nearest free rows
