@@ -222,19 +222,26 @@ foreach entry $edge_pins {
     lassign [lindex $points 0] x1 y1
     set at_jog [expr {$y1 == $jog_y && ($x1 == $pin_x || $x1 == $wire_x)}]
     if {$at_jog && ($layer eq $m6 || [path_vias $path])} continue
-    if {$layer eq $m7 && $x1 == $pin_x && [llength $points] == 2 && ![path_vias $path]} {
+    # A piece on the pin's track may also carry the jog's cut at its end
+    if {$layer eq $m7 && $x1 == $pin_x && [llength $points] == 2} {
       set low  [expr {min($y1, [lindex $points 1 1])}]
       set high [expr {max($y1, [lindex $points 1 1])}]
-      if {$north && $low >= $jog_y} {
-        if {$reach eq "" || $high > $reach} { set reach $high }
+      # Pieces beyond the jog, or back from a jog inside the pin's shape
+      if {$north && ($low >= $jog_y || ($high == $jog_y && $low >= [$box yMin]))} {
+        set end [expr {max($high, $jog_y)}]
+        if {$reach eq "" || $end > $reach} { set reach $end }
         continue
       }
-      if {!$north && $high <= $jog_y} {
-        if {$reach eq "" || $low < $reach} { set reach $low }
+      if {!$north && ($high <= $jog_y || ($low == $jog_y && $high <= [$box yMax]))} {
+        set end [expr {min($low, $jog_y)}]
+        if {$reach eq "" || $end < $reach} { set reach $end }
         continue
       }
     }
     lappend kept $path
+  }
+  if {$reach ne "" && ($reach < [$box yMin] || $reach > [$box yMax])} {
+    set reach ""
   }
   if {$reach eq ""} {
     utl::warn FLW 1013 "pin tracks: [$net getName] has no M7 piece from its jog to the pin, left as routed"
