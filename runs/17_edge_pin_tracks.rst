@@ -52,15 +52,15 @@ not set the access point, so it did not remove the offset.
 
 ``flow/pangolin_lpm/eco_pin_tracks.tcl`` is a new step of the top's ECO
 stage, after the V6 via respacing. For each edge pin whose wire joins it
-by an M6 piece within 3 um of the die edge, from a wire exactly one track
-away, it moves the pin one track onto that wire, removes the M6 piece, its
-two V6 cuts and the short M7 piece, and runs the long wire on to where the
-short piece reached into the pin. It moves no pin onto another pin's track
-or closer to a strap than the layer's spacing, and it changes no wire
-outside the edge band. The decoder of the Tcl interface does not return a
-patch's offsets, so those are read from the wire's own data. On the trial
-database, the router's checker (``drt::check_drc``) over the north and
-south edge bands gave:
+by an M6 piece over a slice, from a wire exactly one track away, it moves
+the pin one track onto that wire, removes the M6 piece, its two V6 cuts
+and the M7 pieces between the jog and the pin, and runs the long wire on
+to where those pieces reached into the pin. It moves no pin onto another
+pin's track or closer to a strap than the layer's spacing, and it changes
+no wire between the jog and the spine. The decoder of the Tcl interface
+does not return a patch's offsets, so those are read from the wire's own
+data. On the trial database, the router's checker (``drt::check_drc``)
+over the north and south edge bands gave:
 
 ==========================  ========  =========
 Edge band                   Before    After
@@ -70,9 +70,9 @@ South (y below 6 um)        5         0
 ==========================  ========  =========
 
 57 pins moved, among them ``scan_out[18]``, which now stands one track from
-``scan_in[18]`` instead of two. Eight nets with other wire pieces in the
-band (``clk``, ``ring_clk`` and six scan nets with no marker) were left as
-routed. The pins keep their layer and size, and each stays on an M7 track,
+``scan_in[18]`` instead of two. ``clk`` and ``ring_clk``, whose wires
+hold codes that the step does not rewrite (junctions or terminals), were
+left as routed, and neither has a marker. The pins keep their layer and size, and each stays on an M7 track,
 so the hand-off LEF, written from the final database, gives the moved
 positions. The floorplan still spreads the pins as before, and the cause,
 the stack's track at the cell, is not removed in placement.
@@ -124,5 +124,93 @@ the slice's (312 s), which made up the whole 20 minutes 42 seconds. The
 two levels' mutants now run side by side (``make -j 4 check JOBS=3
 MUTANT_TOP_JOBS=7 MUTANT_SLICE_JOBS=4``). A clean clone of commit d0456ea
 passed ``.ci/run`` with an empty HOME, but at the lowest priority beside
-top run 30's detailed route, in 2,011 s, which says nothing about its time
-on a free machine.
+top run 30's detailed route, in 2,011 s. The job counts were then moved
+(bench 2, slice mutants 3, slice flow 4 threads, top mutants 7), since the
+slice's global placement had taken 521 s instead of 248 s. A clean clone
+of commit ffed53e passed in 1,345 s beside top run 30's sign-off run. Neither
+figure says what CI takes on a free machine.
+
+5 Top run 30
+============
+
+Top run 30 continues top run 29 from its global route (``5_1_grt.odb``
+of commit 51e36b4's flow and RTL 48dd202, which no later commit changes
+up to that stage) in a work tree under the build cache, with the detailed
+route at 10 threads. It ran all 64 passes in 4 h 25 min:
+
+==========  ================  ===========
+Passes      Markers after     Time (min)
+==========  ================  ===========
+0           14,380            62
+1           2,002             73
+2           1,466             32
+3           238               19
+4 to 7      185 to 178        21
+8 to 20     174 to 171        about 18
+21 to 64    171 to 156        about 50
+==========  ================  ===========
+
+The router's reports after passes 10, 15 and 20 hold the edge pin
+markers and 3, 2 and 0 others. At the end all 156 markers (57 V6, 99 M6)
+are edge pin jogs over the slices, and in the whole route they stand up to
+15.5 um inside the die edge (most north ones at y = 249.3 um), not within
+2 um as in the trial. The pin track step's first version looked only 3 um
+inside the edge, so it was changed to take a jog anywhere over a slice,
+and then to take a jog inside the pin's own shape too (``tc_key[12]``,
+whose wire runs past the pin's lower end, jogs at y = 255.376 um and comes
+back). On the ECO database the router's checker read 4 markers around
+``tc_key[12]`` and 2 around ``scan_out[18]`` before, and none after. The
+top's flow now ends the detailed route after pass 20
+(``DETAILED_ROUTE_END_ITERATION``), since the passes after it only worked
+on the markers that the ECO step removes.
+
+5.1 ECO and sign-off
+--------------------
+
+The ECO stage's own extraction gave setup -23.9 ps and hold -4.5 ps on
+the routed top, and -1.0 ps of setup after 106 threshold-voltage swaps.
+The pin track step then moved 57 pins::
+
+    [INFO FLW-1015] pin tracks: 57 edge pins moved onto their wire's track, 2 left as routed
+
+The whole sign-off run of the top (``-j 8``, slice run 32's views and
+files) gave, against top run 28's:
+
+=============  ====================================  ====================================
+Check          Top run 28 (record 15)                Top run 30
+=============  ====================================  ====================================
+routing        150 router markers, 36 shorts         passes
+lvs            3 shorts                              passes
+drc            8 markers near (191.15, 197.98) um    not finished: no marker in 53 of
+                                                     260 windows
+slack          setup -17.2 ps (7 endpoints), hold    setup -1.0 ps (1 endpoint), hold
+               +6.2 ps                               -4.5 ps at FF (2 endpoints)
+clocks         port skew 61.5 ps (148 of 212),       port skew 58.2 ps (9 of 212), clock
+               clock slew 76.8 ps (8 pins)           slew 64.2 ps at TT (1 pin)
+electrical     3 pins, worst 0.383 ns                2 pins, 0.331 and 0.323 ns
+=============  ====================================  ====================================
+
+``routing`` and ``lvs`` fail only because their pending rows no longer
+match a miss, and those rows are removed. The worst setup path runs in the
+slot pool (``freed_slot[0]`` to ``fence_pending``), no longer through the
+result pick, whose change of record 16 removed the -17.2 ps path. The
+hold misses run from the intake's ``input_data[9]`` into request queue 0.
+The project's clock report on the final database (extracted) gives the
+top's ``clk`` registers 769.5 to 929.2 ps at SS (mean 839.7 ps, against
+887.7 ps at the tree stage), the slices' registers +7.4 to +41.7 ps after
+that mean, and ``ring_clk`` 285.3 to 320.1 ps. The scan shift through all
+96 chains, the four-state reset simulation and the SLVT and gating shares
+pass on the final netlists (``make scan-sim reset-sim slvt-check
+gating-check``).
+
+6 Not run
+=========
+
+The sign-off run's ``drc`` check had read 53 of its 260 windows, with no
+marker, when it was stopped at the end of the session, and the checks
+after it (``goals``, ``levels``, ``record``, ``mutants`` and ``faults``)
+did not report. The power ratios, the IR maps of the project's own script
+and flat timing were not run on top run 30, so the flat timing change of
+section 2 has not run on a flat top. The last misses of top run 30 (one setup endpoint, two hold endpoints, one
+clock pin's slew, two data pins' slews and the port skew) were not
+repaired in this session. ``.ci/run`` was not timed on a free machine.

@@ -88,6 +88,7 @@ top    28     9d84b1e   routed, ECO   -17.2     -50.4     +6.2       72        1
 slice  32     9d84b1e   routed, ECO   +5.3      0         +5.8       0         0      12,294 core  16
 top    29     48dd202   clock tree    +10.6     0         -0.2       -         -      127,400 die  16
 top    29     48dd202   global route  -52.8     -5,284.1  -12.6      72        -      127,400 die  16
+top    30     48dd202   routed, ECO   -1.0      -1.0      -4.5       72        156    127,400 die  17
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -96,7 +97,7 @@ are not listed. Top runs 13 to 15 place the spine with fences by data flow
 (record 04, section 5), and their WNS, like run 16's, is with ``scan_en``
 held at 0. Run 16 is the committed flow, without fences. Slice run 18
 stopped at global route with overflow that did not converge (record 03).
-Slice runs 24 and 25 were stopped in detailed routing (record 07). Slice
+Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Slice
 run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's

@@ -10,26 +10,28 @@ block is built as eight hardened slice partitions (`lpm_slice`, 24 walk
 contexts and six SRAMs each) in two rows, with the top logic (`pangolin_lpm`)
 and the tag SRAM in a spine between them: 49 SRAMs in all.
 
-![Routed block, top run 28 with slice run 31: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
+![Routed block, top run 30 with slice run 32: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
-The slice is signed off and the block is **not**. One `make signoff` in a
-clean clone of commit 49c86ed (run record 15) gave slice run 31 SIGNOFF
-PASS with 28 checks passed, and top run 28 SIGNOFF OPEN with 22 checks
-passed: `routing`, `drc` and `lvs` stay open on M6 shorts of north and south
-pin nets at the slice edges, `slack` on -17.2 ps of setup at SS (hold is now
-met), `clocks` on port skew (61.5 ps) and clock slew, and `electrical` on 3
-input slews (`signoff/pending`). Of the project's own checks on the final
-netlists, the scan shift, the four-state reset simulation, the SLVT and
-gating shares and the IR maps pass, and the power ratios and flat timing
-fail. Figures in the table below that name top run 27 or slice run 30 are
-from record 14 and were not all remeasured; record 15 gives run 28's.
-Record 16 changes the result pick and the top's tree stage; slice run 32 signs off again, and top run 29 was taken
-only to global route, so the top's sign-off figures below are still top
-run 28's, and the changes of record 16 have not been through a routed top.
-CI (`.ci/run`, `make -j 3 check`) passed on a clean clone of commit 51e36b4
-with an empty HOME in 23 minutes 21 seconds, beside top run 29's tree stage,
-and on a clean clone of commit 81f155a alone in 21 minutes 47 seconds, over
-the 20-minute aim (commit ac308de took 14 minutes 17 seconds).
+The slice is signed off and the block is **not**. Slice run 32 gave
+SIGNOFF PASS with 28 checks passed (run record 16). Top run 30, with the
+pin track ECO of run record 17, is the first top whose whole sign-off run
+passes `routing` and `lvs`: the edge pin shorts are gone. It stays open on
+`slack` (setup -1.0 ps at SS on one endpoint, hold -4.5 ps at FF on two),
+`clocks` (port skew 58.2 ps against 44.45 ps on 9 of 212 port registers,
+clock slew 64.2 ps at TT on one pin) and `electrical` (2 pins at 0.331 and
+0.323 ns against 0.32 ns). Its `drc` check had found no marker in 53 of
+260 windows when it was stopped at the end of the session, and `goals`,
+`levels`, `record`, `mutants` and `faults` did not report. Top
+run 30 continues top run 29 from its global route (RTL 48dd202) with the
+ECO and final stages of commit ffed53e. Of the project's own checks on
+its final netlists, the scan shift, the four-state reset simulation and the
+SLVT and gating shares pass; the power ratios, IR maps and flat timing
+below are still top run 28's. CI now runs the
+two levels' mutants side by side (`.ci/run`, `make -j 4 check`). A clean
+clone of commit ffed53e passed it with an empty HOME in 22 minutes 25
+seconds beside top run 30's sign-off run on the same machine, which gives
+no figure for a free machine; commit 5663e59 took 20 minutes 42 seconds
+alone.
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 30 uses the RTL of
@@ -44,16 +46,16 @@ view are estimates.
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 31, sign-off, record 15 (commit 49c86ed) |
-| Setup and hold, top | met | setup -17.2 ps at SS (7 endpoints, a result queue's count to the pick's age bits); hold +6.2 ps, met in both modes at every corner; port skew 61.5 ps at SS against 44.45 ps | top run 28, sign-off, record 15 (commit 49c86ed) |
-| Flat timing across the hierarchy | met | setup -58.8 ps at SS func, the five worst from `scan_in` ports to slice scan flops' SI pins; hold -1.5 ps at FF; +5.3 ps inside the slices | `make flat-timing` on top run 28 and slice run 31, record 15 |
-| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 29,152 (LVT and RVT only) | `make slvt-check` on slice run 30 and top run 27 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check`, the same runs |
+| Setup and hold, top | met | setup -1.0 ps at SS (1 endpoint, in the slot pool); hold -4.5 ps at FF (2 endpoints, intake to a request queue); port skew 58.2 ps at SS against 44.45 ps (9 of 212 port registers) | top run 30, sign-off, record 17 |
+| Flat timing across the hierarchy | met | setup -58.8 ps at SS func, the five worst from `scan_in` ports to slice scan flops' SI pins, which the functional mode now leaves out where SE is held at 0 (record 17, not yet run on a flat top); hold -1.5 ps at FF; +5.3 ps inside the slices | `make flat-timing` on top run 28 and slice run 31, record 15 |
+| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 32 and top run 30 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 32 and top run 30 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
 | Idle standard-cell power | 15% of full load | 31.5%, missed (slices 18.9%, top 52.8%) | `make power-final` on top run 28 and slice run 31, record 15 |
 | Quarter-load standard-cell power | 40% of full load | 58.9%, missed (slices 53.7%, top 67.7%) | `make power-final`, the same netlists, record 15 |
 | Static IR drop at 1.25 times full load | 3% per rail | 1.735% VDD, 1.536% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 28 and slice run 31, record 15; the IR pictures in `runs/` are still top run 27's |
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); the `bist` run lists each of the 49 SRAMs by instance with its fail bit (commit 49c86ed) | slice run 30 and top run 27, sign-off |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 30 and top run 27 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 32 and top run 30 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
 | Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 30, top run 27 |
 | Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,401 logic cells placed | slice run 30 |
