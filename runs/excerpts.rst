@@ -424,3 +424,57 @@ reports printed them (the full paths stay in the build folder).
                                             0.6362   data required time
                                            -0.6109   data arrival time
                                            -0.0254   slack (VIOLATED)
+
+11 Top run 30, worst setup path of clk at SS in its sign-off run (timing/func/SS/setup.rpt)
+===========================================================================================
+
+Commit ffed53e for the ECO and final stages, slice run 32's views.
+
+::
+
+    Startpoint: u_slot_pool.freed_slot[0]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_slot_pool.fence_pending$_SDFF_PP0_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+                                            1.5656   data arrival time
+                                            1.5646   data required time
+                                           -1.5656   data arrival time
+                                           -0.0010   slack (VIOLATED)
+
+12 Top run 30, worst hold path at FF in its sign-off run (timing/func/FF/hold.rpt)
+==================================================================================
+
+::
+
+    Startpoint: u_intake.input_data[9]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: g_request[0].u_queue.tail[9]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+                                            0.4745   data arrival time
+                                            0.4790   data required time
+                                           -0.4745   data arrival time
+                                           -0.0045   slack (VIOLATED)
+
+13 Top run 30, sign-off lines of the open and changed checks
+============================================================
+
+The run was stopped during ``drc``, so it printed no summary line. The
+fail lines are shortened at their end, where the tool repeats the pending
+row.
+
+::
+
+    OPEN  electrical   11 of 13 items passed, 206 s
+            fail slew/func/SS: 2 pins over; worst place5225/Y 0.3307 ns (at most 0.32), place5251/Y 0.3226 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 210 s
+            fail setup/func/SS: -0.001016 ns (at least 0), u_slot_pool.freed_slot[0]$_DFF_P_/QN to u_slot_pool.fence_pending$_SDFF_PP0_/D; 1 of 12932 endpoints miss
+            fail hold/func/FF: -0.004519 ns (at least 0), u_intake.input_data[9]$_DFF_P_/QN to g_request[0].u_queue.tail[9]$_DFF_P_/D; 2 of 12905 endpoints miss
+    FAIL  routing      6 of 7 items passed, 888 s
+            fail pending/*: nothing fails under the pending row pangolin_lpm:routing: remove the row
+    OPEN  clocks       13 of 16 items passed, 911 s
+            fail port_skew/func/SS/clk: 0.058171 ns (at most 0.04445), g_port[5].u_port.disp_data[26]$_DFF_P_/CLK at 0.7312, mean 0.7893; 9 of 212 port registers over
+            fail slew/func/TT: 64.188 ps (at most 60), u_reset.u_core_sync.stage1$_DFF_P_/CLK; 1 of 5927 pins over
+    FAIL  lvs          7 of 8 items passed, 938 s
+            fail pending/*: nothing fails under the pending row pangolin_lpm:lvs: remove the row

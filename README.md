@@ -46,7 +46,7 @@ view are estimates.
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 31, sign-off, record 15 (commit 49c86ed) |
-| Setup and hold, top | met | setup -1.0 ps at SS (1 endpoint, in the slot pool); hold -4.5 ps at FF (2 endpoints, intake to a request queue); port skew 58.2 ps at SS against 44.45 ps (9 of 212 port registers) | top run 30, sign-off, record 17 |
+| Setup and hold, top | met | setup -1.0 ps at SS (1 endpoint, in the slot pool); hold -4.5 ps at FF (2 endpoints, intake to a request queue); port skew 58.2 ps at SS against 44.45 ps (9 of 212 port registers) | top run 30, sign-off, record 17 (ECO and final stages at commit ffed53e) |
 | Flat timing across the hierarchy | met | setup -58.8 ps at SS func, the five worst from `scan_in` ports to slice scan flops' SI pins, which the functional mode now leaves out where SE is held at 0 (record 17, not yet run on a flat top); hold -1.5 ps at FF; +5.3 ps inside the slices | `make flat-timing` on top run 28 and slice run 31, record 15 |
 | SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 32 and top run 30 |
 | Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 32 and top run 30 |
