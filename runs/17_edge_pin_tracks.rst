@@ -127,8 +127,12 @@ passed ``.ci/run`` with an empty HOME, but at the lowest priority beside
 top run 30's detailed route, in 2,011 s. The job counts were then moved
 (bench 2, slice mutants 3, slice flow 4 threads, top mutants 7), since the
 slice's global placement had taken 521 s instead of 248 s. A clean clone
-of commit ffed53e passed in 1,345 s beside top run 30's sign-off run. Neither
-figure says what CI takes on a free machine.
+of commit ffed53e passed in 1,345 s beside top run 30's sign-off run, and
+one of commit f34f0f4 passed in 1,381 s with nothing else running. That is
+over the 20-minute aim and longer than commit 5663e59's 1,242 s: the top's
+mutants took 891 s at 7 jobs, against 923 s at 5, so the split gained
+nothing, and the slice flow at 4 threads with the early checks after it
+takes about as long.
 
 5 Top run 30
 ============
@@ -213,4 +217,4 @@ did not report. The power ratios, the IR maps of the project's own script
 and flat timing were not run on top run 30, so the flat timing change of
 section 2 has not run on a flat top. The last misses of top run 30 (one setup endpoint, two hold endpoints, one
 clock pin's slew, two data pins' slews and the port skew) were not
-repaired in this session. ``.ci/run`` was not timed on a free machine.
+repaired in this session.

@@ -28,10 +28,11 @@ its final netlists, the scan shift, the four-state reset simulation and the
 SLVT and gating shares pass; the power ratios, IR maps and flat timing
 below are still top run 28's. CI now runs the
 two levels' mutants side by side (`.ci/run`, `make -j 4 check`). A clean
-clone of commit ffed53e passed it with an empty HOME in 22 minutes 25
-seconds beside top run 30's sign-off run on the same machine, which gives
-no figure for a free machine; commit 5663e59 took 20 minutes 42 seconds
-alone.
+clone of commit f34f0f4 passed it with an empty HOME, with nothing else
+running, in 23 minutes 1 second, over the 20-minute aim and longer than
+commit 5663e59's 20 minutes 42 seconds: the top's mutants still took 891 s
+at 7 jobs, and the slice flow at 4 threads with the early checks after it
+ran about as long.
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 30 uses the RTL of
