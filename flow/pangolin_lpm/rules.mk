@@ -70,15 +70,19 @@ top-route: top-views
 	$(TOP_ORFS) route
 
 # The ECO swaps threshold-voltage flavours on the extracted routed database,
-# which needs no new wires, respaces the grid's V6 via arrays and moves each
+# which needs no new wires, first on data paths and then, for the last
+# slew, slack and port window misses, on clock buffers, clock gates and
+# launching flops. It then respaces the grid's V6 via arrays and moves each
 # edge pin whose wire jogs at the die edge onto the wire's track. It reads
 # 5_3_fillcell.odb, and its result replaces 5_route.odb for the finish stage.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scripts/eco_extract.tcl \
-  $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl $(TOP_REPO)/flow/scripts/eco_load.tcl \
+  $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl $(TOP_REPO)/flow/scripts/eco_last_swaps.tcl $(TOP_REPO)/flow/scripts/eco_load.tcl \
   $(TOP_REPO)/flow/pangolin_lpm/eco_pdn_vias.tcl $(TOP_REPO)/flow/pangolin_lpm/eco_pin_tracks.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_last_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_last
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/pangolin_lpm/eco_pdn_vias.tcl RUN_LOG_NAME_STEM=5_4_eco_pdn_vias
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/pangolin_lpm/eco_pin_tracks.tcl RUN_LOG_NAME_STEM=5_4_eco_pin_tracks
 	test -f $@
