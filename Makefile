@@ -9,7 +9,7 @@ JOBS      ?= 8
 
 export FLOW_HOME
 
-.PHONY: all check bench mutants mutants-top mutants-slice early signoff signoff-summary handoff clean
+.PHONY: all check bench mutants mutants-top mutants-slice early early-slice early-top signoff signoff-summary handoff clean
 
 all: check
 
@@ -47,15 +47,23 @@ mutants-slice:
 # Early constraint checks
 # ============================================================================
 
-# The top is synthesized against the slice's views, written here from its
-# placed database. The steps run one after another, because each needs the
-# one before and make -j would start them together.
-early: slice-gp
-	$(MAKE) --no-print-directory slice-place
+# The top's early check ends the longest chain in CI, so it has a job
+# count of its own.
+EARLY_TOP_JOBS ?= $(JOBS)
+
+early: early-slice early-top
+
+early-slice: slice-gp
+	$(SIGNOFF) run signoff/lpm_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out $(BUILD)/signoff/early_lpm_slice
+
+# The top is synthesized against the slice's views. On a clean clone they
+# are written from the global placement, the last slice stage that CI runs
+# (see ABSTRACT_SOURCE). The steps run one after another, because each
+# needs the one before and make -j would start them together.
+early-top: slice-gp
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory top-synth
-	$(SIGNOFF) run signoff/lpm_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out $(BUILD)/signoff/early_lpm_slice
-	$(SIGNOFF) run signoff/pangolin_lpm.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(BUILD)/signoff/early_pangolin_lpm
+	$(SIGNOFF) run signoff/pangolin_lpm.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(EARLY_TOP_JOBS) --out $(BUILD)/signoff/early_pangolin_lpm
 
 # ============================================================================
 # Flow

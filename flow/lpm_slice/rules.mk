@@ -106,10 +106,11 @@ slice-final: slice-eco
 # Views for the top
 # ============================================================================
 # LEF and one Liberty file a corner, each corner in a session of its own.
-# ABSTRACT_SOURCE names the stage, by default the latest of 6_final, 4_cts
-# and 3_place, so the top can start from the placed slice.
+# ABSTRACT_SOURCE names the stage, by default the latest of 6_final, 4_cts,
+# 3_place and 3_3_place_gp, so the top can start from the placed slice and
+# CI from its global placement. The three sessions run side by side.
 
-ABSTRACT_SOURCE ?= $(firstword $(foreach stage,6_final 4_cts 3_place,\
+ABSTRACT_SOURCE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 3_3_place_gp,\
                      $(if $(wildcard $(SLICE_RESULTS)/$(stage).odb),$(stage))))
 SLICE_VIEW_DIR  ?= $(SLICE_ROOT)/build/views/lpm_slice
 
@@ -117,9 +118,12 @@ slice-abstract:
 	test -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	for corner in slow fast typical; do \
 	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner VIEW_DIR=$(SLICE_VIEW_DIR) \
-	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/lpm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    || exit 1; \
-	done
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/lpm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	status=0; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	exit $$status
 
 # ============================================================================
 # Checks
