@@ -12,11 +12,12 @@ design in the specification.
 
 The block is not signed off (section 10). Every timing figure below rests on
 the typical-only views of the SRAM macros, and the top's figures also on the
-slice's Liberty view, so all are estimates. Slice run 31 and top run 28 are
-the latest measured runs, built by ``make signoff`` in a clean clone of
-commit 49c86ed, with the RTL of commit 9d84b1e and the flow of commit
-45b79ac. Where those runs give no figure, the figure of an earlier run is
-given with that run named.
+slice's Liberty view, so all are estimates. Slice run 32 and top run 33 are
+the latest measured runs (run record 18). Top run 33 has the RTL of commit
+48dd202, top run 30's route and the ECO and finish stages of commit
+f0c8f7b. It was not built by ``make signoff`` from a clean clone. Where
+those runs give no figure, the figure of an earlier run is given with that
+run named.
 
 
 1 Pins
@@ -97,19 +98,20 @@ Both clocks are constrained with 27 ps setup and 8 ps hold uncertainty and
 
 The block's clock trees are built inside it, so the chip sees each clock pin
 with the insertion delay listed below. The top's figures are from the clock
-report on top run 27's final database with its extracted parasitics, and
-the slice's from the report on slice run 30. The spread is the latest less
-the earliest register.
+report on top run 33's final database with its extracted parasitics, and
+the slice's from the report on slice run 30, whose tree slice run 32 keeps
+(its views give the same tree paths). The spread is the latest less the
+earliest register.
 
 ====================================== ========================= =========================
 Figure                                 SS                        FF
 ====================================== ========================= =========================
-Top ``clk`` registers (5,008)          792.6 to 939.6 ps,        461.4 to 545.9 ps,
-                                       mean 861.5, spread 147.0  mean 503.8, spread 84.5
-Top ``ring_clk`` registers (919)       283.9 to 298.3 ps,        164.0 to 174.2 ps,
-                                       mean 294.2, spread 14.4   mean 171.1, spread 10.1
-Tag SRAM read clock pin                841.2 ps                  486.8 ps
-Slice ``clk`` pins inside the top      413.6 to 429.3 ps         238.9 to 258.2 ps
+Top ``clk`` registers (5,008)          769.5 to 929.2 ps,        447.7 to 546.4 ps,
+                                       mean 840.3, spread 159.7  mean 489.8, spread 98.7
+Top ``ring_clk`` registers (919)       285.3 to 320.1 ps,        160.9 to 183.0 ps,
+                                       mean 312.3, spread 34.9   mean 177.5, spread 22.1
+Tag SRAM read clock pin                818.2 ps                  472.5 ps
+Slice ``clk`` pins inside the top      373.6 to 407.9 ps         219.8 to 241.1 ps
 Slice registers from the slice's pin   365.9 to 497.7 ps,        216.2 to 292.9 ps,
 (3,591)                                mean 430.8, spread 131.7  mean 254.2
 ====================================== ========================= =========================
@@ -130,12 +132,13 @@ FF       212.4 / 218.1       262.8 / 270.2
 At its tree stage the top buffers each slice clock pin until the pin's
 arrival plus the view's SS rise path (447.5 ps) is no earlier than 10 ps
 before the top's register mean. With the mean of the view's rise and fall
-paths (473.5 ps), the top's clock report puts the slices' registers 25.6 to
-41.3 ps after the top's register mean at SS and 1.7 to 20.9 ps at FF (top
-run 27). Sign-off holds the registers behind each port to within 5% of the
-period (44.45 ps) of the mean. Slice run 30 meets it (37.5 ps) and slice
-run 31 passes the same check. Top run 28 misses it at SS and TT (section
-10).
+paths (473.5 ps), the top's clock report puts the slices' registers 6.9 to
+41.2 ps after the top's register mean at SS and 3.5 ps before to 17.9 ps
+after it at FF (top run 33). Sign-off holds the registers behind each port
+to within 5% of the period (44.45 ps) of the mean. Slice runs 30 to 32 meet
+it, and so does top run 33, after its ECO stage slowed or sped up the clock
+buffers and gates of 12 port registers that the tree left outside (run
+record 18).
 
 2.3 Port budgets
 ----------------
@@ -143,9 +146,9 @@ run 31 passes the same check. Top run 28 misses it at SS and TT (section
 Every port of the top is budgeted as an external delay counted from the
 mean clock arrival at the block's registers, not from the ``clk`` pin. The
 chip's registers on these ports must therefore be clocked at that mean,
-which sign-off puts at 816.4 ps after the ``clk`` pin at SS in top run 28.
-Top run 27 put it at 474.5 ps at FF, and at 273.8 ps (SS) and 159.9 ps (FF)
-after the ``ring_clk`` pin. The budgets are listed below. Inputs are
+which sign-off puts at 789.8 ps after the ``clk`` pin at SS and 461.3 ps at
+FF in top run 33, and at 291.2 ps (SS) and 166.1 ps (FF) after the
+``ring_clk`` pin. The budgets are listed below. Inputs are
 modelled as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as loaded with
 10 fF. The time left inside is the period less the budget and the 27 ps
 setup uncertainty.
@@ -344,7 +347,7 @@ tables are reloaded.
 Scan is full scan, with 96 chains between ``scan_in`` and ``scan_out``, each
 in one clock domain and at most 400 flops long. The chains of the final
 netlists of top run 24 and slice run 29 are listed below. ``make scan-sim``
-on top run 28 and slice run 31 found 96 chains of 306 to 386 flops and
+on top run 33 and slice run 32 found 96 chains of 306 to 386 flops and
 shifted 27,073 bits through them with none wrong.
 
 ============ ============ ============ =========================================
@@ -401,8 +404,7 @@ tester aligns the ``clk`` and ``ring_clk`` edges at the pins.
 =======
 
 Supply comes from bumps on a 50 um array over the whole block, VDD and VSS
-alternating, each feeding the M9 area of its 25 um pad. The IR run of top
-run 24 fed 23 VDD and 22 VSS bumps. The grid of each level is listed below.
+alternating, each feeding the M9 area of its 25 um pad. The grid of each level is listed below.
 
 ======= ==================================================================================
 Level   Grid
@@ -419,23 +421,22 @@ The drops of the two levels add, so the specification's 3% at 1.25 times
 full-load power is shared out between them (specification, section 8.5).
 The shares and the static drop measured by ``make ir-maps`` are listed
 below, at 1.25 times full load, SS, 0.63 V, with the SRAMs at the
-specification's estimates. The drop of each level is from top run 24 and
-slice run 29, and the sum from top run 28 with slice run 31, which gave no
-figure for each level.
+specification's estimates, from top run 33 with slice run 32 (run record
+18). The top's run fed 23 VDD and 22 VSS bumps.
 
-======= ========================= ================ ================ ================================
-Level   Share at 1.25 x full load VDD              VSS              Run
-======= ========================= ================ ================ ================================
-Slice   0.5% (3.2 mV)             0.365% (2.30 mV) 0.431% (2.71 mV) Slice run 29
-Top     2.5% (15.8 mV)            1.383% (8.71 mV) 1.001% (6.31 mV) Top run 24
-Total   3.0% (18.9 mV)            1.735%           1.536%           Top run 28 with slice run 31
-======= ========================= ================ ================ ================================
+======= ========================= ================= ================= ================================
+Level   Share at 1.25 x full load VDD               VSS               Run
+======= ========================= ================= ================= ================================
+Slice   0.5% (3.2 mV)             0.419% (2.64 mV)  0.333% (2.10 mV)  Slice run 32
+Top     2.5% (15.8 mV)            1.617% (10.19 mV) 1.105% (6.96 mV)  Top run 33
+Total   3.0% (18.9 mV)            2.036%            1.438%            Top run 33 with slice run 32
+======= ========================= ================= ================= ================================
 
-The standard cells of the block, SRAM macros excluded, drew 34.501 mW at
-full load at the typical corner (``make power-final`` on top run 24 and
-slice run 29), 22.155 mW of it in the slices and 12.347 mW in the top. The
-idle and quarter-load shares of top run 28 with slice run 31 miss their
-limits (section 10).
+The standard cells of the block, SRAM macros excluded, drew 33.129 mW at
+full load at the typical corner (``make power-final`` on top run 33 and
+slice run 32), 20.568 mW of it in the slices and 12.561 mW in the top. The
+idle share (31.0%) and the quarter-load share (58.5%) miss their limits
+(section 10).
 
 
 9 Hand-off views
@@ -468,15 +469,16 @@ SDC                ``constraints/*.sdc``, one file a mode (``func`` and ``shift`
                    with the files that they source from ``constraints/``
 ================== ==================================================================================
 
-``make handoff`` was last run on slice run 30 and top run 27. It built the
-20 views of its manifest, and the read-back found no failure.
+``make handoff`` was last run on slice run 32 and top run 33 (run record
+18). It built the 20 views of its manifest, and the read-back of the 6 LEF
+and 6 Liberty files found no failure.
 
 The hand-off also carries the results that the specification asks for: the
 three power figures (``make power-final``), the IR maps at 1.25 times
 full-load power (``make ir-maps``), the BIST runs of the sign-off
 ``gatesim`` check on both final netlists, and the scan shift and four-state
-reset simulations (``make scan-sim reset-sim``). On top run 28 and slice
-run 31 the BIST runs, the scan shift and the reset simulation pass, and the
+reset simulations (``make scan-sim reset-sim``). On top run 33 and slice
+run 32 the BIST runs, the scan shift and the reset simulation pass, and the
 ``bist`` run lists each of the 49 SRAMs by instance with its fail bit. The
 SRAM macros are the ASAP7 kit's ``fakeram_256x64``, ``fakeram7_256x32``,
 ``fakeram_256x128`` and ``fakeregfile_128x64``, whose timing views exist at
@@ -486,36 +488,23 @@ the typical corner only.
 10 Open items
 =============
 
-The slice is signed off (slice run 31) and the block is not. The items
-below are open on top run 28 with slice run 31, each with its figure. The
+The slice is signed off (slice run 32) and the block is not. The items
+below are open on top run 33 with slice run 32, each with its figure. The
 open sign-off items and the targets that sign-off does not measure also
 stand in ``signoff/pending``.
 
 ========================== ==============================================================================
 Item                       Figure
 ========================== ==============================================================================
-Top routing                The router stopped at 150 markers. Sign-off reads 93 M6 shorts and 57 V6
-                           cut-spacing markers on ``tc_key`` and ``scan_out`` nets at the slice edges,
-                           and 36 shorts
-Top DRC                    M6.S.1 2 and V6.S.1-2-3 6, near (191.15, 197.98) um
-Top LVS                    3 shorts: VSS to ``tc_key[12]``, ``tc_key[1]`` and ``tc_key[20]``, VDD to
-                           ``scan_out[18]``, ``scan_out[28]`` and ``tc_key[14]``, and ``tc_key[11]`` to
-                           the inside of ``u_slice_1``
-Top setup                  -17.2 ps at SS, 7 of 12,932 endpoints, from
-                           ``g_result[3].u_queue.count[0]`` to the pick's age bits in ``u_result_path``
-Top port skew              61.5 ps at SS against 44.45 ps, 148 of 212 port registers over, the earliest
-                           ``u_intake.input_data[46]`` at 754.9 ps. 44.7 ps at TT, 4 registers over
-Top clock slew             76.8 ps at TT against 60 ps at 8 of 5,927 clock pins
-                           (``u_result_path.stage4_data[28]``)
-Top slew                   3 pins over at SS, worst ``input233/Y`` 0.383 ns and ``input232/Y`` 0.354 ns
-                           against 0.32 ns
-Flat timing                Setup -58.8 ps at SS in ``func`` (TNS -235.0 ps), the five worst from
-                           ``scan_in`` ports to slice scan flops' SI pins through hold buffers. Hold
-                           -1.5 ps at FF in both modes. The slices' insides meet setup by 5.3 ps
-                           (``make flat-timing``)
-Idle power                 31.5% of full load against 15% (slices 18.9%, top 52.8%, ``make
+Top clock slew             64.2 ps at TT against 60 ps at 1 of 5,927 clock pins
+                           (``u_reset.u_core_sync.stage1``, 36 um from its leaf buffer)
+Clock structure            The trees are the tree builder's with delay buffers. The top's ``clk``
+                           registers reach 769.5 to 929.2 ps at SS. 12 port registers were brought
+                           into their window by threshold swaps of their clock buffers and gates,
+                           and three stand within 5 ps of its edge
+Idle power                 31.0% of full load against 15% (slices 18.9%, top 50.8%, ``make
                            power-final``)
-Quarter-load power         58.9% of full load against 40% (slices 53.7%, top 67.7%, ``make
+Quarter-load power         58.5% of full load against 40% (slices 53.7%, top 66.4%, ``make
                            power-final``)
 ``scan_en`` hold           The ring domain's scan enables have no hold check (section 7)
 Response frame cut         Seen in a simulation of the response crossing alone, which sent 2 of 5

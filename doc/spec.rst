@@ -584,17 +584,18 @@ shows that its timing is unchanged.
 
 The three power figures below are standard-cell power at the typical
 corner, SRAMs apart, from the testbench's ``workload``, ``idle`` and
-``quarter`` runs on the final netlists of slice run 30 and top run 27 with
-their extracted parasitics (``make power-final``). The activity annotates
-98.7% of the slices' drivers and 96.3% of the top's. The slice figure is
-the eight slices together.
+``quarter`` runs on the final netlists of top run 33 and slice run 32 with
+their extracted parasitics (``make power-final``, run record 18). The
+parasitics annotate 98.7% of the slices' drivers and 96.6% of the top's,
+and the simulation of the same netlists annotates the activity of 798,861
+pins and leaves 453. The slice figure is the eight slices together.
 
 =============== ============ ============ ============ ============ ============
 Run             Slices, mW   Top, mW      Block, mW    Share        Limit
 =============== ============ ============ ============ ============ ============
-Full load       20.569       12.128       32.697       100%         -
-Idle            3.885        6.452        10.337       31.6%        15%
-Quarter load    11.046       8.240        19.286       59.0%        40%
+Full load       20.568       12.561       33.129       100%         -
+Idle            3.885        6.386        10.271       31.0%        15%
+Quarter load    11.046       8.339        19.385       58.5%        40%
 =============== ============ ============ ============ ============ ============
 
 With the SRAM estimates above and the standard cells at 1.25 times full
@@ -605,8 +606,8 @@ marked, are in ``runs/`` (``ir_lpm_slice_VDD.png`` and the like).
 =============== ============ ============ ============ ============
 Rail            Slice        Top          Sum          Limit
 =============== ============ ============ ============ ============
-VDD             0.419%       1.382%       1.801%       3.0%
-VSS             0.333%       1.181%       1.514%       3.0%
+VDD             0.419%       1.617%       2.036%       3.0%
+VSS             0.333%       1.105%       1.438%       3.0%
 =============== ============ ============ ============ ============
 
 The slice stays within its share of 0.5% at 1.25 times full load on both

@@ -89,6 +89,7 @@ slice  32     9d84b1e   routed, ECO   +5.3      0         +5.8       0         0
 top    29     48dd202   clock tree    +10.6     0         -0.2       -         -      127,400 die  16
 top    29     48dd202   global route  -52.8     -5,284.1  -12.6      72        -      127,400 die  16
 top    30     48dd202   routed, ECO   -1.0      -1.0      -4.5       72        156    127,400 die  17
+top    33     48dd202   routed, ECO   +3.2      0         +3.7       72        156    127,400 die  18
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -97,7 +98,7 @@ are not listed. Top runs 13 to 15 place the spine with fences by data flow
 (record 04, section 5), and their WNS, like run 16's, is with ``scan_en``
 held at 0. Run 16 is the committed flow, without fences. Slice run 18
 stopped at global route with overflow that did not converge (record 03).
-Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Slice
+Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Slice
 run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's
@@ -158,6 +159,11 @@ flow's own estimates, and it was stopped at global route (record 16).
 * 16: the result pick compared ahead, port register clocks and heavy
   clock leaves in the top's tree stage (top run 29 to global route, slice
   run 32 signed off), and the edge pin nets routed alone
+* 17: the edge pin track ECO (top run 30, which passes ``routing`` and
+  ``lvs``), scan data in flat timing, the formal proofs in the tree
+* 18: the last threshold swaps on clock buffers, gates and launching flops
+  (top run 33), final-netlist checks, hand-off views, power, IR and flat
+  timing on top run 33, CI at ``make -j 6``
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top run
   27, as reported
@@ -171,10 +177,10 @@ databases named in their titles (``make pictures``).
 * ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 31,
   SRAMs, cells by unit, the lane fences and the spine-edge pins
 * ``pangolin_lpm_placed.png``: top run 29 with slice run 32, and
-  ``pangolin_lpm_routed.png``: top run 28 with slice run 31, slices, tag
+  ``pangolin_lpm_routed.png``: top run 33 with slice run 32, slices, tag
   SRAM, spine cells by unit, and the north and south M7 pin nets
 * ``ir_lpm_slice_VDD.png``, ``ir_lpm_slice_VSS.png``,
   ``ir_pangolin_lpm_VDD.png`` and ``ir_pangolin_lpm_VSS.png``: static drop
-  at 1.25 times full load on slice run 30 and top run 27, drawn by
+  at 1.25 times full load on slice run 32 and top run 33, drawn by
   ``flow/ir/draw_map.py`` (``make ir-maps``), colour scale in mV, worst
   point marked

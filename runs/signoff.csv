@@ -27,16 +27,16 @@ pangolin_lpm,bench_slice_lookups_per_kcycle,501
 pangolin_lpm,bench_two_slice_lookups_per_kcycle,1001
 pangolin_lpm,bench_window_end_ns,7096
 pangolin_lpm,bench_window_start_ns,4430
-pangolin_lpm,cell_area_um2,4576.78
+pangolin_lpm,cell_area_um2,4691.28
 pangolin_lpm,core_area_um2,127400
 pangolin_lpm,die_area_um2,127400
 pangolin_lpm,excepted_endpoints,3751
 pangolin_lpm,exceptions,14
-pangolin_lpm,hold_slack_ns,0.006157
+pangolin_lpm,hold_slack_ns,0.00366
 pangolin_lpm,max_delays_ns,11.334
 pangolin_lpm,period_ns,0.889
-pangolin_lpm,power_mw,111.359
-pangolin_lpm,setup_slack_ns,-0.017188
-pangolin_lpm,synth_cells,23594
+pangolin_lpm,power_mw,20.1945
+pangolin_lpm,setup_slack_ns,0.003207
+pangolin_lpm,synth_cells,24854
 pangolin_lpm,timed_endpoints,32453
-pangolin_lpm,wire_length_um,370919
+pangolin_lpm,wire_length_um,376291

@@ -10,35 +10,32 @@ block is built as eight hardened slice partitions (`lpm_slice`, 24 walk
 contexts and six SRAMs each) in two rows, with the top logic (`pangolin_lpm`)
 and the tag SRAM in a spine between them: 49 SRAMs in all.
 
-![Routed block, top run 30 with slice run 32: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
+![Routed block, top run 33 with slice run 32: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
 The slice is signed off and the block is **not**. Slice run 32 gave
-SIGNOFF PASS with 28 checks passed (run record 16). Top run 30, with the
-pin track ECO of run record 17, is the first top whose whole sign-off run
-passes `routing` and `lvs`: the edge pin shorts are gone. It stays open on
-`slack` (setup -1.0 ps at SS on one endpoint, hold -4.5 ps at FF on two),
-`clocks` (port skew 58.2 ps against 44.45 ps on 9 of 212 port registers,
-clock slew 64.2 ps at TT on one pin) and `electrical` (2 pins at 0.331 and
-0.323 ns against 0.32 ns). Its `drc` check had found no marker in 53 of
-260 windows when it was stopped at the end of the session, and `goals`,
-`levels`, `record`, `mutants` and `faults` did not report. Top
-run 30 continues top run 29 from its global route (RTL 48dd202) with the
-ECO and final stages of commit ffed53e. Of the project's own checks on
-its final netlists, the scan shift, the four-state reset simulation and the
-SLVT and gating shares pass; the power ratios, IR maps and flat timing
-below are still top run 28's. CI now runs the
-two levels' mutants side by side (`.ci/run`, `make -j 4 check`). A clean
-clone of commit f34f0f4 passed it with an empty HOME, with nothing else
-running, in 23 minutes 1 second, over the 20-minute aim and longer than
-commit 5663e59's 20 minutes 42 seconds: the top's mutants still took 891 s
-at 7 jobs, and the slice flow at 4 threads with the early checks after it
-ran about as long.
+SIGNOFF PASS with 28 checks passed (run record 16). Top run 33 (run record
+18) is top run 30's routed database through an ECO stage that now also
+swaps the threshold flavour of clock buffers, clock gates and launching
+flops. Its whole sign-off run passes `slack` (setup +3.2 ps at SS, hold
++3.7 ps at FF), `electrical`, `routing`, `lvs` and the port skew of
+`clocks`, and `drc` passes on all 260 windows that it samples (a fifth
+of the die). Its only other failure, `levels`, passes once slice run 32's
+sign-off run stands beside it. It stays open on one clock pin's slew (64.2 ps at TT
+against 60 ps, the core reset synchroniser's first stage, 36 um from its
+leaf buffer). Flat timing across the hierarchy now passes at SS and FF in
+both modes (setup +2.7 ps, hold +2.2 ps). The two power ratios still miss:
+idle 31.0% and quarter load 58.5% of full load, against 15% and 40%. The
+hand-off views of both levels build and read back (`make handoff`), and
+the scan shift, four-state reset, BIST, SLVT and gating checks pass on the
+final netlists. Top run 33 uses the RTL of commit 48dd202, top run 30's
+route (commit 5663e59's settings) and the ECO and finish stages of commit
+f0c8f7b. CI now runs the early checks from the slice's global placement,
+with the abstract sessions side by side (`.ci/run`, `make -j 6 check`).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 30 uses the RTL of
 commit a50d404 (the slice's RTL is unchanged since) and the flow of commit
-25d3270; top run 27 uses the RTL of commit 9d84b1e and the flow of commit
-5c87867. Figures that rest on typical-only SRAM views or on a slice Liberty
+25d3270; top run 33 uses the RTL of commit 48dd202 (record 18). Figures that rest on typical-only SRAM views or on a slice Liberty
 view are estimates.
 
 | Target | Limit | Measured | Run |
@@ -47,20 +44,20 @@ view are estimates.
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 31, sign-off, record 15 (commit 49c86ed) |
-| Setup and hold, top | met | setup -1.0 ps at SS (1 endpoint, in the slot pool); hold -4.5 ps at FF (2 endpoints, intake to a request queue); port skew 58.2 ps at SS against 44.45 ps (9 of 212 port registers) | top run 30, sign-off, record 17 (ECO and final stages at commit ffed53e) |
-| Flat timing across the hierarchy | met | setup -58.8 ps at SS func, the five worst from `scan_in` ports to slice scan flops' SI pins, which the functional mode now leaves out where SE is held at 0 (record 17, not yet run on a flat top); hold -1.5 ps at FF; +5.3 ps inside the slices | `make flat-timing` on top run 28 and slice run 31, record 15 |
-| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 32 and top run 30 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 32 and top run 30 |
+| Setup and hold, top | met | met: setup +3.2 ps at SS, hold +3.7 ps at FF, both modes; port registers within 44.45 ps of the mean at every corner | top run 33, sign-off, record 18 (ECO and final stages at commit f0c8f7b) |
+| Flat timing across the hierarchy | met | met: setup +2.7 ps at SS and hold +2.2 ps at FF in `func`, +239.3 ps and +2.2 ps in `shift`; +5.3 ps setup inside the slices | `make flat-timing` on top run 33 and slice run 32, record 18 |
+| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 32 and top run 33 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 32 and top run 33 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 31.5%, missed (slices 18.9%, top 52.8%) | `make power-final` on top run 28 and slice run 31, record 15 |
-| Quarter-load standard-cell power | 40% of full load | 58.9%, missed (slices 53.7%, top 67.7%) | `make power-final`, the same netlists, record 15 |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.735% VDD, 1.536% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 28 and slice run 31, record 15; the IR pictures in `runs/` are still top run 27's |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); the `bist` run lists each of the 49 SRAMs by instance with its fail bit (commit 49c86ed) | slice run 30 and top run 27, sign-off |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 32 and top run 30 |
+| Idle standard-cell power | 15% of full load | 31.0%, missed (slices 18.9%, top 50.8%) | `make power-final` on top run 33 and slice run 32, record 18 |
+| Quarter-load standard-cell power | 40% of full load | 58.5%, missed (slices 53.7%, top 66.4%) | `make power-final`, the same netlists, record 18 |
+| Static IR drop at 1.25 times full load | 3% per rail | 2.036% VDD, 1.438% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 33 and slice run 32, record 18 |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); each `bist` run lists the 49 SRAMs by instance six times, all pass | slice run 32 and top run 33, sign-off, record 18 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 32 and top run 33 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
 | Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 30, top run 27 |
 | Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,401 logic cells placed | slice run 30 |
-| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 23,594 synthesized cells; 29,152 logic cells placed, after 2,938 hold buffers from the tree stage | top run 27 |
+| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 24,854 synthesized cells (RTL 48dd202); 31,683 logic cells placed and routed | top run 33, sign-off `size` and `make slvt-check` |
 
 The bench runs twelve tests on the RTL. In the CI run of commit 224bbd8,
 the bench, coverage and mutant checks passed at both levels; the whole
@@ -100,23 +97,28 @@ frame.
   within 8 ps at placement (the flag-set bus, the tag SRAM write data, a
   slice's result-valid gate enable, the configuration engine's slice word
   and the result age stamp) would need pipelining first (record 14).
-* The north and south pin nets still do not route clean. With one-track
-  pins, 41 north nets joined their pin from the neighbouring M7 track by an
-  M6 jog inside a slice (top run 24). Five-track pins (top run 27) let the
-  wire land, but each pin and wire formed a T, which M7's rectangle-only
-  rule refuses (769 markers), and the nets that the router leaves off their
-  own column kept their shorts (20). The flow is back to one-track pins.
-  Routed alone on top run 29's global route, with no other signal net, 57
-  of the 341 edge pin nets still make that jog within 2 um of the die edge
-  (record 16), so the cause is in the pins' own geometry, not congestion.
+* The north and south pin nets route clean only after a post-route patch.
+  The router runs 57 of the 341 edge pin nets one M7 track beside their
+  pin, on the track that the pin cell's via stack reaches, and joins the
+  pin by an M6 jog over a slice. The ECO step `eco_pin_tracks.tcl` moves
+  each such pin one track onto its wire and removes the jog (record 17).
+  The cause, the stack's track at the pin cell, is not removed in
+  placement.
+* The last misses of the top are mended by threshold swaps on clock
+  buffers, clock gates and launching flops in the ECO stage
+  (`eco_last_swaps.tcl`, record 18), not at their cause. Three port
+  registers stay within 5 ps of the edge of their clock window, and the
+  reset synchroniser's clock pin misses the clock slew limit, since only
+  a new placement or route can shorten its wire.
 * `pin_guides.tcl` (straight guides for the edge pin nets) and M8 in the
   global router's range are workarounds whose cause was not found.
 * The top has no ECO stage that adds buffers, because a new detailed route
   on its routed database had added markers. Without the incremental global
   route first, such a route had 0 markers at a tenth of its first pass
   (record 14, section 3); the stage was not written.
-* The power ratios miss their limits. At idle the clock trees draw 7.84 of
-  9.45 mW, most of it in delay buffers (record 14, section 7).
+* The power ratios miss their limits (idle 31.0%, quarter load 58.5% on
+  top run 33). At idle the clock trees draw most of the power, much of it
+  in delay buffers (record 14, section 7).
 * Hold on the ring domain's scan enables is not timed in the shift mode
   (the core domain's is, and is met in top run 28).
 * A core reset while a response frame is on `rg_out` can cut the frame
