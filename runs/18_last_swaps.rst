@@ -47,21 +47,21 @@ so every wire stays and nothing is routed again.
 On a copy of top run 30's ECO database, and again in top run 33, the step
 made the same 19 swaps:
 
-======================================================  =====================
-Cells                                                   Swap
-======================================================  =====================
-``place5225``, ``place5251``                            BUFx3 RVT to LVT
-``clkbuf_4_15_0_u_slot_pool.fence_clk`` (setup)        BUFx12 LVT to RVT
-6 buffers of ``g_port[5].u_port.dispatch_data_clk``,    BUFx12 LVT to RVT
-``g_port[6].u_port.result_data_clk`` and the delay
-buffers above their gates
-2 buffers of ``u_config.cfg_data_clk`` and
-``header_clk``                                          BUFx12 LVT to RVT
-2 gates (``g_result[7]`` entry 3, ``u_result_path``     ICGx1 RVT to LVT
-output valid)
-``u_intake.input_data[1,6,7,9]``,                       SDFHx1 LVT to RVT
-``g_port[3].u_port.disp_data[34]`` (hold)
-======================================================  =====================
+================================================================  ======================
+Cells                                                             Swap
+================================================================  ======================
+``place5225``, ``place5251`` (slew)                               BUFx3 RVT to LVT
+``clkbuf_4_15_0_u_slot_pool.fence_clk`` (setup)                   BUFx12 LVT to RVT
+3 buffers of ``g_port[5].u_port.dispatch_data_clk`` and           BUFx12 LVT to RVT
+``delaybuf_235_clk`` above its gate (window)
+2 buffers of ``g_port[6].u_port.result_data_clk`` and             BUFx12 LVT to RVT
+``delaybuf_99_clk`` above its gate (window)
+leaves of ``u_config.cfg_data_clk`` and ``header_clk`` (window)   BUFx12 LVT to RVT
+gates of ``g_result[7]`` entry 3 and ``u_result_path`` output     ICGx1 RVT to LVT
+valid (window)
+``u_intake.input_data[1,6,7,9]`` and one ``g_port[3]`` data       SDFHx1 LVT to RVT
+register (hold)
+================================================================  ======================
 
 The step's own figures, from the flow's extraction of the routed top:
 
@@ -85,13 +85,59 @@ left stand within 5 ps of the window's edge.
 Top run 33 is top run 30's ``5_3_fillcell.odb`` (route at commit 5663e59's
 settings, RTL 48dd202) through the ECO stage and the finish stage of
 commit f0c8f7b, in a work tree under the build cache, with slice run 32's
-views. The ECO and finish stages took about 12 minutes. The data-path
+views. The ECO and finish stages took 12 minutes (07:52 to 08:04 at 8 threads). The data-path
 swap step gave the same 106 swaps as in top run 30, and the pin track step
 moved the same 57 pins.
 
 The whole sign-off run of the top (``-j 9``) gave:
 
-SIGNOFF-TABLE
+The first sign-off run (``-j 9``) passed ``slack``, ``electrical``,
+``routing``, ``lvs`` and the port skew of ``clocks``, and failed the first
+two only because their pending rows no longer matched a miss. It was
+stopped in its ``drc`` check, the rows were removed, and the whole run was
+repeated on the same databases with ``--record`` (``-j 9``, 62 minutes, 08:33 to 09:36),
+which wrote ``runs/signoff.csv``:
+
+=============  ====================================  ====================================
+Check          Top run 30 (record 17)                Top run 33
+=============  ====================================  ====================================
+slack          setup -1.0 ps at SS (1 endpoint),     setup +3.2 ps at SS, hold +3.7 ps
+               hold -4.5 ps at FF (2 endpoints)      at FF, both modes
+clocks         port skew 58.2 ps (9 of 212),         port skew met; clock slew 64.2 ps
+               clock slew 64.2 ps at TT (1 pin)      at TT (1 pin)
+electrical     2 pins, 0.331 and 0.323 ns            met
+drc            stopped after 53 of 260 windows       0 markers in 260 windows (3,743 s)
+mutants        not run                               30 of 30 caught, control 19 of 20
+levels         not run                               fails alone, passes with slice run
+                                                     32's sign-off run beside it
+goals          not run                               both met
+=============  ====================================  ====================================
+
+The last line of the ``--record`` run::
+
+    SIGNOFF FAIL pangolin_lpm (not signed off): 26 passed; failed: levels; open: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``levels`` failed with "lpm_slice: no run of its own has judged this GDS",
+because the work tree's build folder held no sign-off run of the slice.
+With slice run 32's sign-off folder (SIGNOFF PASS, the same slice GDS)
+copied beside it, ``signoff run ... --only levels`` passed. ``lock`` is
+not applicable in the work tree, which has no locked copy beside it, and
+is checked by CI in the repository. The one open item is the slew at the
+clock pin of ``u_reset.u_core_sync.stage1``:
+
+.. code-block:: text
+
+    fail slew/func/TT: 64.188 ps (at most 60), u_reset.u_core_sync.stage1$_DFF_P_/CLK; 1 of 5927 pins over
+
+Its leaf buffer ``clkbuf_4_2_0_clk_regs`` (LVT BUFx12, 20.9 ps at its
+output at TT) drives ten flops within 30 um and this one, which placement
+put 36 um further south, between the ``rst_n`` pin cell and the
+synchronizer's second stage. The wire alone takes the edge from 20.9 ps
+to 64.2 ps, so no flavour swap mends it. Keeping the synchronizer's two
+stages together before the tree, or a leaf of its own, needs a new
+placement or route, which this session did not run. The surviving control
+mutant is the known one in the table port's command register (README,
+known weaknesses).
 
 3 Final-netlist checks
 ======================
@@ -204,6 +250,31 @@ slice SI pins, and hold by 1.5 ps at FF. The hold margin across the edge
 at FF (2.2 ps) is thin.
 
 
-CI-SECTION
+6 CI
+====
 
-NOT-RUN
+``.ci/run`` now writes the top's views for the early checks from the
+slice's global placement instead of its detailed placement, so
+``slice-place`` leaves CI, runs the three corner sessions of
+``slice-abstract`` side by side, and runs the two levels' early checks as
+targets of their own at ``make -j 6``. The views from ``3_3_place_gp``
+have the same LEF and arcs as those from ``3_place`` and differ by at most
++4.7/-3.3 ps at SS, and the synthesized top is the same. Under load the
+chain after global placement took 222 s against 647 s. A clean clone of
+commit b6f3b29, with an empty HOME and nothing else running, passed
+``.ci/run`` in 830 s (13 minutes 50 seconds), against 1,381 s for commit
+f34f0f4. The top's mutants (826 s at 7 jobs) are now the longest chain.
+
+
+7 Not run
+=========
+
+Top run 33 was not built by ``make signoff`` from a clean clone. Its route
+is top run 30's, made with all 64 detailed-route passes at commit 5663e59's
+settings, while the committed flow stops after pass 20, so a rebuild from
+the committed files gives another top run. The slice was not rebuilt, and
+its figures are slice run 32's. The release run of the sign-off command
+(``--release``) and a release section were not made, because the block is
+not signed off. The power ratios, the designed clock trees (R1), the
+spine placement by data flow (R3) and the clock slew miss had no change
+in this session.

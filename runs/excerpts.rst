@@ -478,3 +478,37 @@ row.
             fail slew/func/TT: 64.188 ps (at most 60), u_reset.u_core_sync.stage1$_DFF_P_/CLK; 1 of 5927 pins over
     FAIL  lvs          7 of 8 items passed, 938 s
             fail pending/*: nothing fails under the pending row pangolin_lpm:lvs: remove the row
+
+14 Top run 33, worst paths and sign-off lines
+=============================================
+
+The start, end and slack lines of the worst setup path at SS and the
+worst hold path at FF in the functional mode, from the ``--record`` run's
+timing reports (run record 18)::
+
+    Startpoint: g_port[7].u_port.result_data[30]$_DFF_P_
+    Endpoint: g_result[7].u_queue.entry_ready[0]$_SDFF_PP0_
+                                            1.6364   data required time
+                                           -1.6332   data arrival time
+                                            0.0032   slack (MET)
+
+    Startpoint: u_tcam_pair.g_stage[7].tag[12]$_DFF_P_
+    Endpoint: u_tcam_pair.g_stage[8].tag[12]$_DFF_P_
+                                            0.5406   data required time
+                                           -0.5443   data arrival time
+                                            0.0037   slack (MET)
+
+The lines of the open and failed checks, and the summary line, shortened
+at their end where the tool repeats the pending row::
+
+    OPEN  clocks       14 of 16 items passed, 460 s
+            fail slew/func/TT: 64.188 ps (at most 60), u_reset.u_core_sync.stage1$_DFF_P_/CLK; 1 of 5927 pins over
+            fail slew/shift/TT: 64.188 ps (at most 60), u_reset.u_core_sync.stage1$_DFF_P_/CLK; 1 of 5927 pins over
+    PASS  drc          3 of 3 items passed, 3743 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lpm_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL pangolin_lpm (not signed off): 26 passed; failed: levels; open: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+With slice run 32's sign-off folder beside it::
+
+    PASS  levels       1 of 1 items passed, 8 s

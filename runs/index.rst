@@ -165,8 +165,9 @@ flow's own estimates, and it was stopped at global route (record 16).
   (top run 33), final-netlist checks, hand-off views, power, IR and flat
   timing on top run 33, CI at ``make -j 6``
 * excerpts: the worst paths of slice run 22 and top run 16, and the
-  start, end and slack lines of the worst paths of slice run 30 and top run
-  27, as reported
+  start, end and slack lines of the worst paths of slice run 30 and top
+  runs 27, 30 and 33, and the sign-off lines of top runs 30 and 33, as
+  reported
 
 3 Pictures
 ==========

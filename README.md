@@ -21,7 +21,7 @@ flops. Its whole sign-off run passes `slack` (setup +3.2 ps at SS, hold
 `clocks`, and `drc` passes on all 260 windows that it samples (a fifth
 of the die). Its only other failure, `levels`, passes once slice run 32's
 sign-off run stands beside it. It stays open on one clock pin's slew (64.2 ps at TT
-against 60 ps, the core reset synchroniser's first stage, 36 um from its
+against 60 ps, the core reset synchronizer's first stage, 36 um from its
 leaf buffer). Flat timing across the hierarchy now passes at SS and FF in
 both modes (setup +2.7 ps, hold +2.2 ps). The two power ratios still miss:
 idle 31.0% and quarter load 58.5% of full load, against 15% and 40%. The
@@ -31,6 +31,8 @@ final netlists. Top run 33 uses the RTL of commit 48dd202, top run 30's
 route (commit 5663e59's settings) and the ECO and finish stages of commit
 f0c8f7b. CI now runs the early checks from the slice's global placement,
 with the abstract sessions side by side (`.ci/run`, `make -j 6 check`).
+A clean clone of commit b6f3b29 passed it with an empty HOME, with nothing
+else running, in 13 minutes 50 seconds (830 s, record 18).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 30 uses the RTL of
@@ -108,7 +110,7 @@ frame.
   buffers, clock gates and launching flops in the ECO stage
   (`eco_last_swaps.tcl`, record 18), not at their cause. Three port
   registers stay within 5 ps of the edge of their clock window, and the
-  reset synchroniser's clock pin misses the clock slew limit, since only
+  reset synchronizer's clock pin misses the clock slew limit, since only
   a new placement or route can shorten its wire.
 * `pin_guides.tcl` (straight guides for the edge pin nets) and M8 in the
   global router's range are workarounds whose cause was not found.
