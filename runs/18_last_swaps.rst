@@ -217,6 +217,32 @@ Against top run 28 the top's idle power fell from 52.8% to 50.8% of its
 full load, and both ratios still miss by about the same margin. No change
 of this session was aimed at them.
 
+``make power-breakdown`` splits the same runs by cell class (mW; the
+classes add up to the power report's totals):
+
+======  ============  ========  =======  =======
+Level   Class         Workload  Idle     Quarter
+======  ============  ========  =======  =======
+slice   clock tree    12.918    3.040    8.204
+slice   clock gates   0.687     0.010    0.331
+slice   registers     2.759     0.080    0.763
+slice   hold buffers  0.064     0.000    0.019
+slice   other logic   3.417     0.000    0.994
+slice   leakage       0.723     0.755    0.735
+top     clock tree    6.287     4.339    4.902
+top     clock gates   0.214     0.082    0.142
+top     registers     2.572     0.601    1.185
+top     hold buffers  0.383     0.249    0.308
+top     other logic   3.076     1.083    1.772
+top     leakage       0.029     0.032    0.030
+======  ============  ========  =======  =======
+
+At idle the clock trees draw 7.38 of the block's 10.27 mW, as in record
+14, so the idle ratio follows the tree builder's delay buffers (R1). The
+top's registers and other logic at idle (1.68 mW) follow the intake's data
+register, which loads in every cycle with ``lk_ready`` high while the bench
+drives random ``lk_data`` (record 14, section 7).
+
 ``make ir-maps`` fed the top at 1.25 times the ``workload`` run's power,
 with the SRAMs at the specification's estimates, from 23 VDD and 22 VSS
 bumps::

@@ -86,8 +86,8 @@ frame.
 ## Known weaknesses
 
 * The clock structure of both levels is still the tree builder's, balanced
-  with delay buffers. The top pads its registers to about 900 ps at SS
-  (915.6 ps mean in top run 27) to meet the slices' registers behind a
+  with delay buffers. The top pads its registers to 770 to 930 ps at SS
+  (840.3 ps mean in top run 33) to meet the slices' registers behind a
   slice clock tree path of about 450 ps, so 5% of OCV takes up to about
   90 ps from every path between registers with little common tree, the
   tree stage needs about 2,900 hold buffers, and 338 delay buffers (top run
