@@ -74,7 +74,11 @@ Hold at FF                          -4.5 ps           +3.7 ps
 Port registers outside 38.45 ps     12, worst 58.2    3, worst 41.7
 ==================================  ================  ================
 
-This mends the misses, not their causes. The port window is met by
+The step's port registers are its own trace, not sign-off's list: it
+found 12 outside the window where sign-off counted 9 of 212, so sign-off
+remains the judge of the window. The step reads only the slow and fast
+corners, so a swap's effect on clock slew at TT is seen only at sign-off
+(no new pin went over in top run 33). This mends the misses, not their causes. The port window is met by
 slowing the subtrees that the tree builder balanced early, not by the
 designed clock structure, and the two early registers and one late one
 left stand within 5 ps of the window's edge.
