@@ -42,7 +42,7 @@ view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, RTL of 9d84b1e |
+| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 33 (RTL 48dd202) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 31, sign-off, record 15 (commit 49c86ed) |
@@ -57,7 +57,7 @@ view are estimates.
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); each `bist` run lists the 49 SRAMs by instance six times, all pass | slice run 32 and top run 33, sign-off, record 18 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 32 and top run 33 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
-| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 30, top run 27 |
+| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 30, top run 33 |
 | Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,401 logic cells placed | slice run 30 |
 | Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 24,854 synthesized cells (RTL 48dd202); 31,683 logic cells placed and routed | top run 33, sign-off `size` and `make slvt-check` |
 
