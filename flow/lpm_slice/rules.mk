@@ -65,7 +65,7 @@ SLICE_TREE_STAGE ?= $(firstword $(foreach stage,6_final 4_cts,$(if $(wildcard $(
 SLICE_TREE_SPEF  ?= $(if $(filter 6_final,$(SLICE_TREE_STAGE)),$(SLICE_RESULTS)/6_final.spef)
 SLICE_CLOCK_REPORT = for corner in slow fast; do \
 	  CHECK_ODB=$(SLICE_RESULTS)/$(SLICE_TREE_STAGE).odb CHECK_SPEF=$(SLICE_TREE_SPEF) \
-	  CHECK_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc CHECK_CORNER=$$corner \
+	  CHECK_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc CHECK_CORNER=$$corner CHECK_CLOCK_PORT=clk \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
 	    || exit 1; \
 	done

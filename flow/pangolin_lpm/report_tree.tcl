@@ -112,5 +112,15 @@ foreach clock_name {clk ring_clk} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Tree by level and hold buffers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. scripts clock_tree_levels.tcl]
+foreach port_name {clk ring_clk} {
+  if {![report_tree_levels $port_name "report_tree: "]} { exit 1 }
+}
+report_hold_units "report_tree: "
+
 report_clock_skew -setup -include_internal_latency -digits 1
 report_clock_skew -hold -include_internal_latency -digits 1

@@ -2,12 +2,13 @@
 # report_clock_tree.tcl : clock insertion delay and skew of one corner
 # ============================================================================
 #
-# Run through ORFS (make ... run RUN_SCRIPT=...) with CHECK_ODB, CHECK_SDC
-# and CHECK_CORNER. One corner is loaded, so every figure is that corner's.
-# Wires are estimated from placement, clock wires as M5, unless CHECK_SPEF
-# names parasitics. Exit status 1 when the clock has no tree.
+# Run through ORFS (make ... run RUN_SCRIPT=...) with CHECK_ODB, CHECK_SDC,
+# CHECK_CORNER and CHECK_CLOCK_PORT. One corner is loaded, so every figure
+# is that corner's. Wires are estimated from placement, clock wires as M5,
+# unless CHECK_SPEF names parasitics. Exit status 1 when the clock has no
+# tree.
 
-foreach name {CHECK_ODB CHECK_SDC CHECK_CORNER} {
+foreach name {CHECK_ODB CHECK_SDC CHECK_CORNER CHECK_CLOCK_PORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "ERROR: $name is not set"
         exit 1
@@ -145,4 +146,14 @@ foreach pin $macros {
     puts [format "%-44s %10.1f %10.1f %+12.1f" [get_full_name $pin] $pin_early $pin_late \
         [expr {($pin_late + $pin_early) / 2.0 - $mean}]]
 }
+
+# ============================================================================
+# Tree by level and hold buffers
+# ============================================================================
+
+source [file join [file dirname [info script]] clock_tree_levels.tcl]
+puts ""
+if {![report_tree_levels $::env(CHECK_CLOCK_PORT) ""]} { exit 1 }
+puts ""
+report_hold_units ""
 exit 0
