@@ -11,14 +11,12 @@ ports and their behaviour are specified in the interface document, and the
 design in the specification.
 
 The block is not signed off (section 10). Every timing figure below rests on
-the typical-only views of the SRAM macros, and the top's figures also on the
-slice's Liberty view, so all are estimates. Slice run 32 and top run 34 are
-the latest measured runs (run record 19). Top run 34 has the RTL of commit
-48dd202, top run 30's route, the ECO steps of commit f0c8f7b and the clock
-net step of commit 3033746; it differs from top run 33 (run record 18) in
-one leaf clock net, routed again on M4 and M5. It was not built by ``make
-signoff`` from a clean clone. Figures below that name top run 33 were not
-measured again on top run 34; where those runs give no figure, the figure
+the typical-only views of the SRAM macros, and the top's figures also on
+the slice's Liberty view, so all are estimates. Slice run 33 and top run 35
+are the latest measured runs: ``make signoff`` from a clean clone of commit
+e97ac9b (run record 20), which gives the figures of top run 34 (run record
+19) and slice run 32. Figures below that name an earlier run were not
+measured again; where the latest runs give no figure, the figure
 of an earlier run is given with that run named.
 
 
@@ -490,8 +488,9 @@ the typical corner only.
 10 Open items
 =============
 
-The slice is signed off (slice run 32) and the block is not. The items
-below are open on top run 34 with slice run 32, each with its figure. The
+Both levels pass the sign-off command (slice run 33 and top run 35), and the
+block is not signed off, because the power ratios miss. The items below
+are open on top run 35 with slice run 33, each with its figure. The
 open sign-off items and the targets that sign-off does not measure also
 stand in ``signoff/pending``.
 
@@ -500,7 +499,7 @@ Item                       Figure
 ========================== ==============================================================================
 Leaf clock layers          The global route lays leaf clock nets mostly on M2 and M3; the ECO lifts
                            only a net with a pin within 3 ps of the 60 ps slew limit at TT (top run
-                           34: one net, worst clock pin 59.3 ps)
+                           35: one net, worst clock pin 59.3 ps)
 Clock structure            The trees are the tree builder's with delay buffers. The top's ``clk``
                            registers reach 769.5 to 929.2 ps at SS. 12 port registers were brought
                            into their window by threshold swaps of their clock buffers and gates,

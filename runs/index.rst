@@ -91,6 +91,8 @@ top    29     48dd202   global route  -52.8     -5,284.1  -12.6      72        -
 top    30     48dd202   routed, ECO   -1.0      -1.0      -4.5       72        156    127,400 die  17
 top    33     48dd202   routed, ECO   +3.2      0         +3.7       72        156    127,400 die  18
 top    34     48dd202   routed, ECO   +3.2      0         +3.7       72        156    127,400 die  19
+slice  33     48dd202   routed, ECO   +5.3      0         +5.8       0         0      12,294 core  20
+top    35     48dd202   routed, ECO   +3.2      0         +3.7       72        171    127,400 die  20
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -99,7 +101,7 @@ are not listed. Top runs 13 to 15 place the spine with fences by data flow
 (record 04, section 5), and their WNS, like run 16's, is with ``scan_en``
 held at 0. Run 16 is the committed flow, without fences. Slice run 18
 stopped at global route with overflow that did not converge (record 03).
-Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Top run 34 is top run 33's ECO database through the clock net step of commit 3033746 and the finish stage (record 19), and its figures are sign-off's. Slice
+Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Top run 34 is top run 33's ECO database through the clock net step of commit 3033746 and the finish stage (record 19), and its figures are sign-off's. Slice run 33 and top run 35 are ``make signoff`` from a clean clone of commit e97ac9b (record 20); top run 35's DRC column gives the router's markers after its 20 passes, which its ECO stage removes, and its figures are sign-off's. Slice
 run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's
@@ -167,6 +169,9 @@ flow's own estimates, and it was stopped at global route (record 16).
   timing on top run 33, CI at ``make -j 6``
 * 19: leaf clock nets routed again on M4 and M5 by an ECO step (top run
   34), ECO routes that touch only the nets changed
+* 20: ``make signoff`` from a clean clone of e97ac9b (slice run 33 and
+  top run 35 sign off, the power ratios miss), the clock trees of both
+  levels by level, and two tree stage trials on the slice
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top
   runs 27, 30 and 33, and the sign-off lines of top runs 30, 33 and 34,

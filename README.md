@@ -12,58 +12,51 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 
 ![Routed block, top run 34 with slice run 32: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
-The slice is signed off and the block is **not**. Slice run 32 gave
-SIGNOFF PASS with 28 checks passed (run record 16). Top run 34 (run record
-19) is top run 33's ECO database through a new ECO step that routes a leaf
-clock net again on M4 and M5 when it drives a clock pin near the slew
-limit. The global router had laid the reset block's leaf net on 64 um of
-M3, which left the core reset synchronizer's clock pin at 64.2 ps at TT
-against 60 ps; routed again, it has 51.4 ps. The whole sign-off run of
-top run 34 ends **SIGNOFF PASS** with 28 checks passed (slice run 32's run
-beside it for `levels`; `lock` is not applicable in the work tree and is
-checked by CI). The block still counts as not signed off, because top run
-34 was not rebuilt by `make signoff` from a clean checkout, and the power
-ratios, which sign-off does not measure, miss.
-Top run 34 uses the RTL of commit 48dd202, top run 30's route (commit
-5663e59's settings, 64 detailed-route passes), the ECO steps of commit
-f0c8f7b and the clock net step of commit 3033746; it was not built by
-`make signoff` from a clean clone, whose route stops after 20 passes.
-Flat timing across the hierarchy passes at SS and FF in both modes. The
-two power ratios still miss: idle 31.0% and quarter load 58.5% of full
-load, against 15% and 40%. The hand-off views of both levels build and
-read back (`make handoff`), and the scan shift, four-state reset, BIST,
-SLVT and gating checks pass on the final netlists. CI runs the early
-checks from the slice's global placement (`.ci/run`, `make -j 6 check`);
-a clean clone of commit b6f3b29 passed it with an empty HOME, with nothing
-else running, in 830 s (record 18).
+Both levels pass the sign-off command from a clean checkout, and the block
+is **not** signed off, because the two power ratios miss. `make signoff`
+on a clean clone of commit e97ac9b (run record 20), with an empty build
+folder, built slice run 33 and top run 35 in 3 hours 27 minutes and ended
+with **SIGNOFF PASS** at both levels (28 and 29 checks passed; `lock` is
+not applicable in a clone outside the project folder and is checked by
+CI). Flat timing across the hierarchy, the scan shift, four-state reset,
+SLVT, gating and IR checks passed on the same netlists. The power ratios,
+which sign-off does not measure, missed: idle 31.0% and quarter load 58.5%
+of full load, against 15% and 40%. Top run 35 repeats top run 34 (record
+19) figure for figure; its route stops after 20 passes, as the committed
+flow does. The hand-off views of both levels build and read back (`make
+handoff`), and BIST passes on the final netlists in sign-off's `gatesim`.
+CI runs the early checks from the slice's global placement (`.ci/run`,
+`make -j 6 check`); a clean clone of commit 95059f5 passed it with an
+empty HOME, with nothing else running, in 777 s (record 19).
 
 The table gives each target of the specification against the latest
-measured figure, with the run that gave it. Slice run 30 uses the RTL of
-commit a50d404 (the slice's RTL is unchanged since) and the flow of commit
-25d3270; top runs 33 and 34 use the RTL of commit 48dd202 (records 18 and 19). Figures that rest on typical-only SRAM views or on a slice Liberty
+measured figure, with the run that gave it. Slice run 33 and top run 35
+are `make signoff` from a clean clone of commit e97ac9b (RTL of commit
+48dd202, record 20); slice run 30 uses the RTL of commit a50d404 (the
+slice's RTL is unchanged since) and the flow of commit 25d3270. Figures that rest on typical-only SRAM views or on a slice Liberty
 view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 33 (RTL 48dd202) |
+| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 35 (RTL 48dd202) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 31, sign-off, record 15 (commit 49c86ed) |
-| Setup and hold, top | met | met: setup +3.2 ps at SS, hold +3.7 ps at FF, both modes; port registers within 44.45 ps of the mean at every corner | top run 34, sign-off, record 19 (ECO at commits f0c8f7b and 3033746) |
-| Clock pin slew, top, typical corner | 60 ps | 59.3 ps worst (a TCAM pairing leaf); the reset synchronizer's pin 51.4 ps, 64.2 ps in top run 33 | top run 34, sign-off `clocks` and `report_clock_slew.tcl`, record 19 |
-| Flat timing across the hierarchy | met | met: setup +2.7 ps at SS and hold +2.2 ps at FF in `func`, +239.3 ps and +2.2 ps in `shift`; +5.3 ps setup inside the slices | `make flat-timing` on top run 34 and slice run 32, record 19 |
-| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 32 and top run 34 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 32 and top run 34 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 33, `make signoff` of commit e97ac9b, record 20 |
+| Setup and hold, top | met | met: setup +3.2 ps at SS, hold +3.7 ps at FF, both modes; port registers within 44.45 ps of the mean at every corner; SIGNOFF PASS, 29 checks | top run 35, `make signoff` of commit e97ac9b, record 20 |
+| Clock pin slew, top, typical corner | 60 ps | 59.3 ps worst (a TCAM pairing leaf); the reset synchronizer's pin 51.4 ps, 64.2 ps before the ECO's clock net step | top run 35, sign-off `clocks` and `report_clock_slew.tcl`, records 19 and 20 |
+| Flat timing across the hierarchy | met | met: setup +2.7 ps at SS and hold +2.2 ps at FF in `func`, +239.3 ps and +2.2 ps in `shift`; +5.3 ps setup inside the slices | `make flat-timing` on top run 35 and slice run 33, record 20 |
+| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 33 and top run 35 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 33 and top run 35 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 31.0%, missed (slices 18.9%, top 50.8%) | `make power-final` on top run 34 and slice run 32, record 19 |
-| Quarter-load standard-cell power | 40% of full load | 58.5%, missed (slices 53.7%, top 66.4%) | `make power-final`, the same netlists, record 19 |
-| Static IR drop at 1.25 times full load | 3% per rail | 2.036% VDD, 1.438% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 34 and slice run 32, record 19 |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); each `bist` run lists the 49 SRAMs by instance six times, all pass | slice run 32 and top run 33, sign-off, record 18 |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 32 and top run 34 |
+| Idle standard-cell power | 15% of full load | 31.0%, missed (slices 18.9%, top 50.8%) | `make power-final` on top run 35 and slice run 33, record 20 |
+| Quarter-load standard-cell power | 40% of full load | 58.5%, missed (slices 53.7%, top 66.4%) | `make power-final`, the same netlists, record 20 |
+| Static IR drop at 1.25 times full load | 3% per rail | 2.036% VDD, 1.438% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 35 and slice run 33, record 20 |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); each `bist` run lists the 49 SRAMs by instance six times, all pass (`BIST summary: 49 SRAMs, 0 failed`, six times in the `bist.ones` run of top run 35) | slice run 33 and top run 35, sign-off, record 20 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 33 and top run 35 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
-| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 30, top run 33 |
-| Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,401 logic cells placed | slice run 30 |
-| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 24,854 synthesized cells (RTL 48dd202); 31,683 logic cells placed and routed | top run 33, sign-off `size` and `make slvt-check` |
+| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 33, top run 35 |
+| Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,401 logic cells placed | slice run 33 |
+| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 24,854 synthesized cells (RTL 48dd202); 31,683 logic cells placed and routed | top run 35, sign-off `size` and `make slvt-check` |
 
 The bench runs twelve tests on the RTL. In the CI run of commit 224bbd8,
 the bench, coverage and mutant checks passed at both levels; the whole
@@ -131,8 +124,13 @@ frame.
   run to the end, so the top's flow still has no buffer stage in
   `top-final`.
 * The power ratios miss their limits (idle 31.0%, quarter load 58.5% on
-  top run 34). At idle the clock trees draw most of the power, much of it
-  in delay buffers (record 14, section 7).
+  top run 35). At idle the clock trees draw most of the power, much of it
+  in delay buffers (record 14, section 7). By the clock reports, 51 cells
+  of each slice's tree and 605 of the top's stand ahead of every gate, and
+  delay buffers draw 2.0 of the top's 3.6 mW there at SS (record 20,
+  section 4). Two tree stage trials on the slice (root gate at the clock
+  pin with gates sized by fanout, and delay chains in smaller cells) were
+  not taken into the flow.
 * Hold on the ring domain's scan enables is not timed in the shift mode
   (the core domain's is, and is met in top run 28).
 * A core reset while a response frame is on `rg_out` can cut the frame
