@@ -193,7 +193,32 @@ wait for the slices' 447 ps, and each slice's ungated branches wait for
 its own gated tree. It falls only with clock trees designed at both
 levels, which are not done.
 
-5 Open and unchecked
+5 Hold buffer stage trial
+=========================
+
+The hold buffer stage with the route method of record 19
+(``make top-eco-buffers-trial``, margin 6 ps, guide mode, two router
+passes) ran at 12 threads on a copy of top run 35's work folder, from
+23:24 to 23:29. It buffered four endpoints and wrote guides for the eight
+nets that they change::
+
+    [INFO FLW-0974] eco hold: 4 endpoints under 6 ps
+    [INFO FLW-0967] eco hold: 8 nets to route again
+    [INFO FLW-1051] eco guides: 30307 nets held with 577612 shapes, 1903 neighbouring nets left in the route with their wires
+
+The detailed route stopped in its first pass on a pin of a neighbouring
+net::
+
+    [ERROR DRT-1231] Pin g_result\[1\].u_queue.head_data\[24\]$_DFF_P_/SE does not have access point
+
+The flop is not beside any of the four new buffers, its cell was locked
+through the stage's legalization, and its scan enable net (47 pins) was
+not changed by the stage. The access points were computed by
+``pin_access`` after the edits and before the nets were held. The cause
+was not found in this session, and the stage is still not in
+``top-final``.
+
+6 Open and unchecked
 ====================
 
 * The power ratios miss, as in top run 34. No change aimed at them
@@ -206,3 +231,4 @@ levels, which are not done.
 * Slice run 33 was compared with slice run 32 only on the lines above.
 * The tree stage trials were judged on the tree stage database with
   placement estimates, at one corner a session, and were not routed.
+* The hold buffer stage trial stopped on DRT-1231 (section 5).

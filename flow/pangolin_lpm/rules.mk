@@ -112,13 +112,14 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
 
 top-eco: top-route $(TOP_RESULTS)/5_4_eco.odb
 
-# Buffer stage trial (run records 13 and 19). It is kept out of top-final,
-# since the swaps leave no hold miss on the routed top to mend. It adds
-# buffers at every endpoint under TOP_HOLD_TRIAL_MARGIN, routes only the
-# nets that they change, and fails on any router marker on them. It has
-# not run to its end with this method (run record 19). It rewrites
-# 5_4_eco.odb, so it runs on a copy of the work folder named by TOP_WORK,
-# with the parasitics of the clock net step.
+# Buffer stage trial (run records 13, 19 and 20). It is kept out of
+# top-final, since the swaps leave no hold miss on the routed top to mend.
+# It adds buffers at every endpoint under TOP_HOLD_TRIAL_MARGIN, routes
+# only the nets that they change, and fails on any router marker on them.
+# On top run 35 its route stopped on DRT-1231 at a pin of a neighbouring
+# net (run record 20). It rewrites 5_4_eco.odb, so it runs on a copy of
+# the work folder named by TOP_WORK, with the parasitics of the clock net
+# step.
 TOP_HOLD_TRIAL_MARGIN ?= 6
 
 top-eco-buffers-trial:

@@ -120,9 +120,10 @@ frame.
   696 markers of its own on the neighbours of the one rerouted net, which
   sign-off's `routing` check does not report; they were not compared
   marker by marker. The hold buffer stage has this method as an option
-  (`make top-eco-buffers-trial`), but its trial was stopped and has not
-  run to the end, so the top's flow still has no buffer stage in
-  `top-final`.
+  (`make top-eco-buffers-trial`). Its trial on top run 35 stopped in the
+  route on a pin without access point (DRT-1231) of a neighbouring net
+  that the stage did not change, and the cause was not found (record 20),
+  so the top's flow still has no buffer stage in `top-final`.
 * The power ratios miss their limits (idle 31.0%, quarter load 58.5% on
   top run 35). At idle the clock trees draw most of the power, much of it
   in delay buffers (record 14, section 7). By the clock reports, 51 cells
