@@ -218,7 +218,15 @@ not changed by the stage. The access points were computed by
 was not found in this session, and the stage is still not in
 ``top-final``.
 
-6 Open and unchecked
+6 CI
+====
+
+A clean clone of commit 659edde passed ``.ci/run`` with an empty HOME and
+nothing else running in 527 s, and one of commit 22813d4 in 493 s, against
+777 s for commit 95059f5 (record 19). The cause of the shorter time was
+not measured.
+
+7 Open and unchecked
 ====================
 
 * The power ratios miss, as in top run 34. No change aimed at them

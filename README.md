@@ -26,8 +26,8 @@ of full load, against 15% and 40%. Top run 35 repeats top run 34 (record
 flow does. The hand-off views of both levels build and read back (`make
 handoff`), and BIST passes on the final netlists in sign-off's `gatesim`.
 CI runs the early checks from the slice's global placement (`.ci/run`,
-`make -j 6 check`); a clean clone of commit 95059f5 passed it with an
-empty HOME, with nothing else running, in 777 s (record 19).
+`make -j 6 check`); a clean clone of commit 22813d4 passed it with an
+empty HOME, with nothing else running, in 493 s (record 20).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 33 and top run 35
