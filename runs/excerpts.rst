@@ -534,3 +534,29 @@ stopped after that check (record 19, section 3)::
             fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: _20083_ and net6237 at 229.410 129.231 um, net5853 and net5945 at 220.594 130.041 um
             fail rules/Corner_Spacing/M3: 27 in .../routing/violations.txt: _01557_ and core_reset_request at 298.143 118.393 um, _02740_ and net5815 at 180.639 109.919 um, _05219_ and net5906 at 214.335 111.071 um and 24 more
             fail rules/Corner_Spacing/M4: 2 in .../routing/violations.txt: _05078_ and net5904 at 220.440 116.676 um, clknet_0_u_ring_node.g_fifo[1].entry_clk and net5875 at 171.974 113.460 um
+
+16 Slice run 33 and top run 35
+==============================
+
+The sign-off lines of ``make signoff`` from a clean clone of commit
+e97ac9b (run record 20), copied from the two sign-off logs of that run::
+
+    PASS  slack        36 of 36 items passed, 76 s
+    PASS  clocks       16 of 16 items passed, 270 s
+    PASS  routing      6 of 6 items passed, 417 s
+    PASS  lvs          7 of 7 items passed, 446 s
+    PASS  drc          3 of 3 items passed, 1390 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pangolin_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lpm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ECO stage's lines of top run 35 (the swaps, and the clock slew after
+the clock net step)::
+
+    [INFO FLW-0981] eco: routed setup -23.9 ps, tns -383.5 ps, hold -4.5 ps
+    [INFO FLW-0981] eco: after eco setup -1.0 ps, tns -1.0 ps, hold -4.5 ps
+    [INFO FLW-1020] last swaps: after setup 3.2 ps, hold 3.7 ps
+    [INFO FLW-1046] eco clock nets: 1 nets routed again, 0 router markers on them (696 in all), 0 without wires
+    report_clock_slew: 6150 clock pins, worst 59.3 ps at u_tcam_pair.g_stage[8].tag[10]$_DFF_P_/CLK

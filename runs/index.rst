@@ -174,8 +174,8 @@ flow's own estimates, and it was stopped at global route (record 16).
   levels by level, and two tree stage trials on the slice
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top
-  runs 27, 30 and 33, and the sign-off lines of top runs 30, 33 and 34,
-  as reported
+  runs 27, 30 and 33, and the sign-off lines of top runs 30, 33, 34 and
+  35 and slice run 33, as reported
 
 3 Pictures
 ==========
@@ -183,11 +183,11 @@ flow's own estimates, and it was stopped at global route (record 16).
 The pictures are drawn by ``flow/scripts/layout_picture.py`` from the
 databases named in their titles (``make pictures``).
 
-* ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 31,
+* ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 33,
   SRAMs, cells by unit, the lane fences and the spine-edge pins
-* ``pangolin_lpm_placed.png``: top run 29 with slice run 32, and
-  ``pangolin_lpm_routed.png``: top run 34 with slice run 32, slices, tag
-  SRAM, spine cells by unit, and the north and south M7 pin nets
+* ``pangolin_lpm_placed.png`` and ``pangolin_lpm_routed.png``: top run 35
+  with slice run 33, slices, tag SRAM, spine cells by unit, and the north
+  and south M7 pin nets
 * ``ir_lpm_slice_VDD.png``, ``ir_lpm_slice_VSS.png``,
   ``ir_pangolin_lpm_VDD.png`` and ``ir_pangolin_lpm_VSS.png``: static drop
   at 1.25 times full load on slice run 32 and top run 33, drawn by

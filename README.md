@@ -10,7 +10,7 @@ block is built as eight hardened slice partitions (`lpm_slice`, 24 walk
 contexts and six SRAMs each) in two rows, with the top logic (`pangolin_lpm`)
 and the tag SRAM in a spine between them: 49 SRAMs in all.
 
-![Routed block, top run 34 with slice run 32: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
+![Routed block, top run 35 with slice run 33: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
 Both levels pass the sign-off command from a clean checkout, and the block
 is **not** signed off, because the two power ratios miss. `make signoff`
@@ -126,8 +126,9 @@ frame.
   so the top's flow still has no buffer stage in `top-final`.
 * The power ratios miss their limits (idle 31.0%, quarter load 58.5% on
   top run 35). At idle the clock trees draw most of the power, much of it
-  in delay buffers (record 14, section 7). By the clock reports, 51 cells
-  of each slice's tree and 605 of the top's stand ahead of every gate, and
+  in delay buffers (record 14, section 7). By the clock reports of commit
+  eb42ec4 on the tree stage of slice run 33 and top run 35, 51 cells of
+  each slice's tree and 605 of the top's stand ahead of every gate, and
   delay buffers draw 2.0 of the top's 3.6 mW there at SS (record 20,
   section 4). Two tree stage trials on the slice (root gate at the clock
   pin with gates sized by fanout, and delay chains in smaller cells) were
