@@ -19,6 +19,12 @@ estimate_parasitics -placement
 align_macro_clocks fakeram* clk ICGx4_ASAP7_75t BUFx12_ASAP7_75t_L 15.0
 estimate_parasitics -placement
 
+# Ungated registers
+# They are port registers, which must stay within 5% of the period of the
+# mean, and the tree builder delays them to its latest branch instead.
+trim_register_delay $::ungated_registers clk 10.0
+estimate_parasitics -placement
+
 # Setup and hold
 repair_timing_helper
 

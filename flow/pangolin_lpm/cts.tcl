@@ -27,3 +27,10 @@ foreach lib $::env(SLOW_LIB_FILES) {
   utl::info FLW 973 "cts: slice clock tree path $::slice_latency ps at the slow corner"
 }
 if {$::slice_latency eq ""} { utl::error FLW 974 "cts: no lpm_slice_slow.lib among SLOW_LIB_FILES" }
+
+# Tag SRAM clock gates
+# The tree builder pads every branch to the latest one, and an ICGx1 drove
+# the tag SRAM's clock pins at about 600 ps, so the gates take their final
+# drive before the tree is built.
+source [file join [file dirname [info script]] .. scripts align_macro_clocks.tcl]
+size_macro_clock_gates fakeregfile* ICGx4_ASAP7_75t
