@@ -57,9 +57,10 @@ module lpm_intake
 
   assign accept = lk_valid && lk_ready;
 
-  // The data register loads in every cycle with lk_ready, valid or not, so
-  // its gate enable comes from a register. With lk_valid in the enable, the
-  // gate's setup left the port path about 110 ps short (top run 24).
+  // The gate opens in every cycle with lk_ready, because with lk_valid in
+  // the enable its setup left the port path about 110 ps short (top run 24).
+  // lk_valid selects the data at the register's input instead, so that the
+  // hash and the request queues' inputs hold while no lookup arrives.
   lpm_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (lk_ready || core_reset),
@@ -75,7 +76,9 @@ module lpm_intake
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= lk_data;
+    if (lk_valid) begin
+      input_data <= lk_data;
+    end
   end
 
   always_ff @(posedge control_clk) begin
