@@ -102,10 +102,14 @@ if {[llength $nets] == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
-lassign [eco_hold_nets $block $nets] held kept
+# The threshold swaps of the stages before can bring masters that no cell
+# had at the first route, whose pins have no stored access points: their
+# nets stopped the route with DRT-0218 in top run 36. Access points are
+# therefore computed first, with every net still in the router's view, and
+# the route then takes the stored ones (eco_guides.tcl).
 source $::env(ECO_DRT_TCL)
-# No cell is new, so the route takes the access points that the first
-# route stored (eco_guides.tcl)
+pin_access
+lassign [eco_hold_nets $block $nets] held kept
 set drt_args {-no_pin_access}
 if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITER)
