@@ -245,3 +245,88 @@ them met. The one fault found is listed below.
      - Top setup at SS on the eight ``cfg_valid`` pins against the slice
        views, and flat timing across the slice boundary
 
+
+4 Clock trees and the intake register
+=====================================
+
+The clock tree arrangement of both levels and the intake's data register
+(specification, sections 7.2 and 7.4) were reviewed with only the
+requirements and the changed specification as input. The review reported
+the eight cases below. Three rest on a reading that the specification or
+the RTL rules out, and the reason stands in the fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - With the top's registers delayed to the slices' trees, the result
+       and TCAM key registers are clocked 430 to 480 ps after the clock
+       edge, so 445 ps and 360 ps of output delay leave too little of the
+       period.
+     - high
+     - None. The port budgets count from the top's register mean (section
+       9), not from the clock port, so they move with the mean.
+     - Sign-off ``slack`` and ``clocks`` (port window) at the top
+   * - 23
+     - The dispatch and configuration data registers behind the arrival and
+       command gates share the free buffer with the seven free registers,
+       so the two groups cannot both lie within 44.45 ps of the mean.
+     - high
+     - The tree builder puts a chain of its own between the free buffer and
+       the seven registers to match the gates' trees, and the trim takes
+       out what exceeds 10 ps. Section 7.4 now says so.
+     - Sign-off ``clocks`` port window at SS, TT and FF on the slice
+   * - 24
+     - Alignment buffers behind an SRAM gate clock the gate earlier and cut
+       the time for its enable, which the grant cycle of section 9 does
+       not budget.
+     - medium
+     - The SRAM gates are sized before the tree, after which no slice SRAM
+       needs alignment buffers (record 21). Section 7.4 states that the
+       gate's enable is checked against its own clock pin.
+     - Sign-off ``slack`` (gating checks) on the slice
+   * - 25
+     - If the intake's valid register shares the data register's gate, a
+       lookup accepted just before ``lk_ready`` falls is seen twice.
+     - medium
+     - None in the RTL: the valid register's gate opens with ``lk_ready``
+       or its own value, so it clears in the next cycle. Section 7.2 now
+       says so.
+     - Every bench run's comparison with the reference model (no result
+       without an accepted lookup)
+   * - 26
+     - Delaying the top's trees to the slices puts delay buffers ahead of
+       every gate, and section 8.6 gives power from before the new trees.
+     - medium
+     - The tree stage of top run 36 and the power figures of record 21
+       count the delay buffers and the power on the new trees.
+     - ``make power-final``
+   * - 27
+     - The specification did not say whether the slice view's clock tree
+       path is the register mean or the latest register.
+     - low
+     - Section 7.4 names the figure that the tree builder reads, the mean
+       of the view's rise and fall ``max_clock_tree_path``.
+     - Top's clock report and sign-off port window
+   * - 28
+     - The insertion delay derivation took 110 um to the farthest register,
+       while the core's far corners lie about 120 um away in a straight
+       line and up to 165 um along a tree.
+     - low
+     - Section 7.4 derives the distance from the outline and adds the
+       latest register's figure.
+     - Slice clock report
+   * - 29
+     - The intake's data gate opens in every idle cycle, and with the top's
+       late clock an enable from ``lk_valid`` would have time to spare.
+     - low
+     - None. The gate opened on ``lk_ready`` before this change too, and
+       ``lk_valid`` arrives 400 ps after the register mean, which left the
+       gate's enable 47.1 ps short in top run 24.
+     - Sign-off ``slack`` at the top

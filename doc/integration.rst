@@ -118,16 +118,16 @@ Slice registers from the slice's pin   365.9 to 497.7 ps,        216.2 to 292.9 
 
 The slice's Liberty view carries its tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on its ``clk`` pin, listed below for the views
-written from slice run 30 (rise and fall, ps). The view's timing arcs
-already include the slice's tree.
+written from slice run 34 (rise and fall, ps), with slice run 30's in
+parentheses. The view's timing arcs already include the slice's tree.
 
-======== =================== ===================
-Corner   min (rise / fall)   max (rise / fall)
-======== =================== ===================
-SS       358.1 / 389.0       447.5 / 499.6
-TT       265.3 / 279.0       330.1 / 346.5
-FF       212.4 / 218.1       262.8 / 270.2
-======== =================== ===================
+======== ============================== ==============================
+Corner   min (rise / fall)              max (rise / fall)
+======== ============================== ==============================
+SS       250.0 / 265.6 (358.1 / 389.0)  326.8 / 342.5 (447.5 / 499.6)
+TT       185.7 / 193.0 (265.3 / 279.0)  241.5 / 249.9 (330.1 / 346.5)
+FF       148.5 / 151.8 (212.4 / 218.1)  192.4 / 197.9 (262.8 / 270.2)
+======== ============================== ==============================
 
 At its tree stage the top buffers each slice clock pin until the pin's
 arrival plus the view's SS rise path (447.5 ps) is no earlier than 10 ps

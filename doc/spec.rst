@@ -367,6 +367,15 @@ slot pool's release register, the result age stamp, the pairwise age bits of
 the pick, the result port credit input, the TCAM result valid, the BIST
 sequence and the error register.
 
+The intake's lookup data register is an exception of another kind. Its
+gate opens in every cycle with ``lk_ready``, because an enable from
+``lk_valid`` would reach the gate too late in the cycle. ``lk_valid``
+selects the data at the register's input instead, so that the register,
+the hash and the request queues' inputs hold while no lookup arrives. The
+request valid register beside it is clocked while ``lk_ready`` or its own
+value is high, so it clears in the cycle after an accepted lookup even
+when ``lk_ready`` falls.
+
 Every SRAM enable is asserted only in a cycle in which the SRAM reads or
 writes. The SRAM wrapper gates the macro clock with the same enable and
 asserts that the enable equals the OR of read and write. The tag SRAM's
@@ -407,6 +416,55 @@ because the request crossing stores its 16 words on ``ring_clk`` and the
 forwarding FIFO adds 8 more. The block therefore has 96 chains, numbered as
 given in the interface document, section 2. The counts are checked again at
 each scan insertion.
+
+7.4 Clock trees
+---------------
+
+The flow's tree builder builds one tree for each clock net, the port's and
+each gate's output, and then balances them. It takes the average arrival
+of every leaf tree and puts delay buffers ahead of each branch that arrives
+before the latest one. Every delay buffer ahead of a gate switches in every
+cycle in which that gate's own clock runs, so the trees are arranged
+before the builder runs, and no branch may be late by construction.
+
+In the slice, the clock port drives two loads: the root gate and one
+buffer for the nine loads on the free clock (the reset register, the three
+input valid registers, the three-bit credit counter, the arrival gate and
+the command gate). Behind the root gate, the builder's tree reaches the
+unit gates and the SRAM gates, and each unit gate drives a tree of its own.
+Each SRAM gate gets the drive for its macro's clock pin (ICGx4) before the
+tree is built. Buffers that align an SRAM's clock to the registers stand
+between its gate and the macro, so they switch only in the SRAM's access
+cycles, and the gate's enable is checked against the gate's own clock
+pin at sign-off. The free branch gets one chain of delay buffers ahead of
+its buffer. Behind the buffer, the arrival and command gates drive the
+dispatch and configuration data registers through their own trees, and
+the tree builder puts a second chain ahead of the seven free registers to
+match those trees. The seven are port registers, so the delay buffers
+right ahead of them are taken out while they are more than 10 ps behind
+the registers' mean.
+
+The slice's target insertion delay follows from its outline. The core is
+116.2 by 105.8 um, and its far corners stand about 120 um from the clock
+pin on the spine edge in a straight line and up to about 165 um along a
+tree. A register's clock passes the root gate, three or four levels of
+the root gate's tree, its unit gate and one or two leaf levels, seven to
+nine cells of 30 to 40 ps each at SS with their wire, after about 60 ps
+from the pin to the root gate. The mean insertion delay should therefore
+stay at or under 350 ps at SS, with the latest register at about 420 ps
+and the port registers within 5% of the period (44.45 ps) of the mean.
+Before this arrangement the mean was 431 ps at the tree stage of slice
+run 33, and 330 ps after it (run record 21).
+
+At the top, the slices' registers stand behind their own trees, so the
+slice branches are the latest by nature. The tree builder takes each
+slice's clock pin arrival plus the slice view's clock tree path (the mean
+of its rise and fall ``max_clock_tree_path``) as that branch's arrival,
+and delays the top's trees to it, so every picosecond of the slice's
+insertion delay reaches the top's registers. The top's port budgets count
+from its registers' mean arrival (section 9), so they move with it. The tag SRAM's two gates get ICGx4 before the tree, as in the
+slice. A trunk of its own for the eight slice clock pins was tried and not
+taken (run record 21).
 
 
 8 Floorplan and power
@@ -598,10 +656,24 @@ Idle            3.885        6.386        10.271       31.0%        15%
 Quarter load    11.046       8.339        19.385       58.5%        40%
 =============== ============ ============ ============ ============ ============
 
+On the clock trees of section 7.4 and the intake of section 7.2, the same
+runs on slice run 34's final netlists and top run 36's netlist after its
+ECO stage's swaps (top run 36 has no final database, so its figure is an
+estimate, run record 21) give the figures below.
+
+=============== ============ ============ ============ ============ ============
+Run             Slices, mW   Top, mW      Block, mW    Share        Limit
+=============== ============ ============ ============ ============ ============
+Full load       15.523       11.950       27.472       100%         -
+Idle            1.665        4.635        6.300        22.9%        15%
+Quarter load    7.131        6.847        13.978       50.9%        40%
+=============== ============ ============ ============ ============ ============
+
 With the SRAM estimates above and the standard cells at 1.25 times full
-load, the static drop on the same databases (``make ir-maps``) is as
-listed below. The maps, with their colour scale in mV and the worst point
-marked, are in ``runs/`` (``ir_lpm_slice_VDD.png`` and the like).
+load, the static drop on the databases of top run 33 and slice run 32
+(``make ir-maps``) is as listed below. The maps, with their colour scale
+in mV and the worst point marked, are in ``runs/``
+(``ir_lpm_slice_VDD.png`` and the like).
 
 =============== ============ ============ ============ ============
 Rail            Slice        Top          Sum          Limit

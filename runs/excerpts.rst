@@ -560,3 +560,25 @@ the clock net step)::
     [INFO FLW-1020] last swaps: after setup 3.2 ps, hold 3.7 ps
     [INFO FLW-1046] eco clock nets: 1 nets routed again, 0 router markers on them (696 in all), 0 without wires
     report_clock_slew: 6150 clock pins, worst 59.3 ps at u_tcam_pair.g_stage[8].tag[10]$_DFF_P_/CLK
+
+17 Slice run 34 and top run 36
+==============================
+
+The sign-off lines of slice run 34 (run record 21), from the run repeated
+with the renewed ``runs/signoff.csv``::
+
+    PASS  lvs          7 of 7 items passed, 108 s
+    PASS  slack        36 of 36 items passed, 265 s
+    PASS  clocks       10 of 10 items passed, 894 s
+    PASS  routing      6 of 6 items passed, 999 s
+    PASS  drc          3 of 3 items passed, 1778 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lpm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ECO stage's lines of top run 36, where it stopped::
+
+    [INFO FLW-0981] eco: after eco setup 6.8 ps, tns 0.0 ps, hold -2.2 ps
+    [INFO FLW-1020] last swaps: after setup 6.8 ps, hold 2.4 ps
+    [INFO FLW-1025] last swaps: port register u_result_path.rs_data\[39\]$_SDFF_PP0_ at 50.2 ps from the mean
+    report_clock_slew: 6151 clock pins, worst 89.4 ps at u_result_path.rs_data[39]$_SDFF_PP0_/CLK
+    [ERROR DRT-1231] Pin u_result_path.stage2_data\[32\]$_DFF_P_/SE does not have access point

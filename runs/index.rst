@@ -93,6 +93,9 @@ top    33     48dd202   routed, ECO   +3.2      0         +3.7       72        1
 top    34     48dd202   routed, ECO   +3.2      0         +3.7       72        156    127,400 die  19
 slice  33     48dd202   routed, ECO   +5.3      0         +5.8       0         0      12,294 core  20
 top    35     48dd202   routed, ECO   +3.2      0         +3.7       72        171    127,400 die  20
+slice  34     1dfec5d   routed, ECO   +5.4      0         +6.5       0         0      12,294 core  21
+top    36     1dfec5d   clock tree    +10.3     0         +3.3       -         -      127,400 die  21
+top    36     2937caa   ECO stopped   +6.8      0         +2.4       77        176    127,400 die  21
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -172,10 +175,16 @@ flow's own estimates, and it was stopped at global route (record 16).
 * 20: ``make signoff`` from a clean clone of e97ac9b (slice run 33 and
   top run 35 sign off, the power ratios miss), the clock trees of both
   levels by level, and two tree stage trials on the slice
+* 21: the idle power by group of cells, the tree builder's padding to
+  its latest branch, tree stage trials at both levels, SRAM gates sized
+  before the tree and one free branch in the slice, the intake's data held
+  without a lookup, and ``make signoff`` of commit 1dfec5d (slice run 34,
+  top run 36)
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top
   runs 27, 30 and 33, and the sign-off lines of top runs 30, 33, 34 and
-  35 and slice run 33, as reported
+  35 and slice runs 33 and 34, and the ECO lines where top run 36
+  stopped, as reported
 
 3 Pictures
 ==========

@@ -14,7 +14,7 @@ lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,1
 lpm_slice,hold_slack_ns,0.005833
 lpm_slice,period_ns,0.889
-lpm_slice,power_mw,11.4456
+lpm_slice,power_mw,11.0103
 lpm_slice,setup_slack_ns,0.005327
 lpm_slice,synth_cells,20482
 lpm_slice,timed_endpoints,19248

@@ -12,44 +12,47 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 
 ![Routed block, top run 35 with slice run 33: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
-Both levels pass the sign-off command from a clean checkout, and the block
-is **not** signed off, because the two power ratios miss. `make signoff`
-on a clean clone of commit e97ac9b (run record 20), with an empty build
-folder, built slice run 33 and top run 35 in 3 hours 27 minutes and ended
-with **SIGNOFF PASS** at both levels (28 and 29 checks passed; `lock` is
-not applicable in a clone outside the project folder and is checked by
-CI). Flat timing across the hierarchy, the scan shift, four-state reset,
-SLVT, gating and IR checks passed on the same netlists. The power ratios,
-which sign-off does not measure, missed: idle 31.0% and quarter load 58.5%
-of full load, against 15% and 40%. Top run 35 repeats top run 34 (record
-19) figure for figure; its route stops after 20 passes, as the committed
-flow does. The hand-off views of both levels build and read back (`make
-handoff`), and BIST passes on the final netlists in sign-off's `gatesim`.
-CI runs the early checks from the slice's global placement (`.ci/run`,
-`make -j 6 check`); a clean clone of commit 22813d4 passed it with an
-empty HOME, with nothing else running, in 493 s (record 20).
+The block is **not** signed off. The last commit whose `make signoff`
+passed at both levels is e97ac9b (slice run 33 and top run 35, run record
+20: **SIGNOFF PASS** at both levels, flat timing, scan shift, four-state
+reset, SLVT, gating and IR checks passed; the power ratios missed, idle
+31.0% and quarter load 58.5% of full load against 15% and 40%). Since
+then the clock trees were rearranged to cut the tree builder's padding,
+and the intake's data holds while no lookup arrives (run record 21).
+`make signoff` on a clean clone of the new flow (commit 1dfec5d, resumed
+at the top's ECO stage on commit 2937caa) built slice run 34, which passes
+sign-off with a mean clock insertion delay of 337 ps instead of 443 ps.
+Top run 36 stopped in its ECO stage: the clock net step's route stopped on
+a pin without access point (DRT-1231) of a neighbouring flop, and before
+that step 4 leaf clock pins exceed the 60 ps slew limit at TT (89.4 ps
+worst), so the top has no final database on the new flow. Those misses
+stand in `signoff/pending`. The hand-off views of both levels build and
+read back for runs 33 and 35 (`make handoff`, record 20). CI runs the
+early checks from the slice's global placement (`.ci/run`, `make -j 6
+check`).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 33 and top run 35
 are `make signoff` from a clean clone of commit e97ac9b (RTL of commit
-48dd202, record 20); slice run 30 uses the RTL of commit a50d404 (the
-slice's RTL is unchanged since) and the flow of commit 25d3270. Figures that rest on typical-only SRAM views or on a slice Liberty
-view are estimates.
+48dd202, record 20), the last runs that passed at both levels. Slice run 34
+is `make signoff` from a clean clone of commit 1dfec5d (record 21), whose
+top run 36 has no final database. Figures that rest on typical-only SRAM
+views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 35 (RTL 48dd202) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 28 checks | slice run 33, `make signoff` of commit e97ac9b, record 20 |
-| Setup and hold, top | met | met: setup +3.2 ps at SS, hold +3.7 ps at FF, both modes; port registers within 44.45 ps of the mean at every corner; SIGNOFF PASS, 29 checks | top run 35, `make signoff` of commit e97ac9b, record 20 |
-| Clock pin slew, top, typical corner | 60 ps | 59.3 ps worst (a TCAM pairing leaf); the reset synchronizer's pin 51.4 ps, 64.2 ps before the ECO's clock net step | top run 35, sign-off `clocks` and `report_clock_slew.tcl`, records 19 and 20 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 28 checks (the run repeated once its power figure was renewed in `runs/signoff.csv`) | slice run 34, `make signoff` of commit 1dfec5d, record 21 |
+| Setup and hold, top | met | met: setup +3.2 ps at SS, hold +3.7 ps at FF, both modes; port registers within 44.45 ps of the mean at every corner; SIGNOFF PASS, 29 checks. On the new flow, top run 36 stopped in its ECO stage (+6.8 ps setup and +2.4 ps hold by the stage's own extraction before the stop) | top run 35, `make signoff` of commit e97ac9b, record 20; top run 36, record 21 |
+| Clock pin slew, top, typical corner | 60 ps | 59.3 ps worst (a TCAM pairing leaf); the reset synchronizer's pin 51.4 ps, 64.2 ps before the ECO's clock net step. Top run 36: 89.4 ps before its clock net step, which stopped, so missed on the new flow | top run 35, sign-off `clocks` and `report_clock_slew.tcl`, records 19 and 20; top run 36, record 21 |
 | Flat timing across the hierarchy | met | met: setup +2.7 ps at SS and hold +2.2 ps at FF in `func`, +239.3 ps and +2.2 ps in `shift`; +5.3 ps setup inside the slices | `make flat-timing` on top run 35 and slice run 33, record 20 |
 | SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 33 and top run 35 |
 | Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 33 and top run 35 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 31.0%, missed (slices 18.9%, top 50.8%) | `make power-final` on top run 35 and slice run 33, record 20 |
-| Quarter-load standard-cell power | 40% of full load | 58.5%, missed (slices 53.7%, top 66.4%) | `make power-final`, the same netlists, record 20 |
+| Idle standard-cell power | 15% of full load | 22.9%, missed (slices 10.7%, top 38.8%); 31.0% on the last signed-off runs | `power-ratios` on slice run 34's final netlists and top run 36's after its ECO swaps (an estimate, record 21); `make power-final` on top run 35 and slice run 33, record 20 |
+| Quarter-load standard-cell power | 40% of full load | 50.9%, missed (slices 45.9%, top 57.3%); 58.5% on the last signed-off runs | the same netlists, records 21 and 20 |
 | Static IR drop at 1.25 times full load | 3% per rail | 2.036% VDD, 1.438% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 35 and slice run 33, record 20 |
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); each `bist` run lists the 49 SRAMs by instance six times, all pass (`BIST summary: 49 SRAMs, 0 failed`, six times in the `bist.ones` run of top run 35) | slice run 33 and top run 35, sign-off, record 20 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 33 and top run 35 |
@@ -68,7 +71,7 @@ the slice and their mutant catches in record 14.
 The RTL is frozen from commit 925163f on, with the outlines of the
 specification (section 8.3): slice 117.234 x 108.000 um (12,661.3 um2),
 top 498.258 x 255.690 um (127,399.6 um2). Later RTL changes need a reason
-from a report, a review or a failing test, and CI runs coverage. Four
+from a report, a review or a failing test, and CI runs coverage. Five
 changes since. Two are in assertions: commit a91f270 arms the assertions
 after eight reset cycles (record 09), and commit a50d404 makes the SRAM
 and register-file wrappers' assertions wait for the controller's reset,
@@ -78,18 +81,22 @@ together before it (record 10). Two functional changes followed in record
 `lk_valid`, because that enable missed setup by 47.1 ps in top run 24, and
 commit 9d84b1e resets the ring node's input valid register high, because
 the `ring_reset` run found the tail of a cut frame forwarded as a new
-frame.
+frame. Commit 1dfec5d lets `lk_valid` select the intake's data at the
+register's input, because the power breakdown of record 21 found the hash
+and the request queues' inputs switching at idle with random `lk_data`.
 
 ## Known weaknesses
 
-* The clock structure of both levels is still the tree builder's, balanced
-  with delay buffers. The top pads its registers to 770 to 930 ps at SS
-  (840.3 ps mean in top run 33) to meet the slices' registers behind a
-  slice clock tree path of about 450 ps, so 5% of OCV takes up to about
-  90 ps from every path between registers with little common tree, the
-  tree stage needs about 2,900 hold buffers, and 338 delay buffers (top run
-  24) draw 2.8 mW at idle. A stage-wide hold margin of 35 ps ran out of
-  buffers (record 14).
+* The clock trees are still built by the tree builder, which pads every
+  branch to its latest one with BUFx12 delay buffers that switch in every
+  cycle. Record 21 took the slowest branches away in the slice (SRAM gates
+  sized before the tree, one buffer for the free loads): its mean
+  insertion delay fell from 443 to 337 ps and its delay buffers from 73 to
+  30. The top still pads its registers to the slices' pins plus their
+  tree path (233 delay buffers, register mean 755 ps at the tree stage of
+  top run 36), and its own leaf trees reach the ends of the spine at 268
+  to 685 ps. A trunk of the top's own for the slice pins was tried at the
+  tree stage and not taken (record 21).
 * The spine is placed without fences. Fenced by data flow (trial 25f), it
   met setup with ideal clocks, but after the tree the result queues' ready
   bits missed by 79.3 ps and hold repair ran out of buffers. Five paths
@@ -124,15 +131,13 @@ frame.
   route on a pin without access point (DRT-1231) of a neighbouring net
   that the stage did not change, and the cause was not found (record 20),
   so the top's flow still has no buffer stage in `top-final`.
-* The power ratios miss their limits (idle 31.0%, quarter load 58.5% on
-  top run 35). At idle the clock trees draw most of the power, much of it
-  in delay buffers (record 14, section 7). By the clock reports of commit
-  eb42ec4 on the tree stage of slice run 33 and top run 35, 51 cells of
-  each slice's tree and 605 of the top's stand ahead of every gate, and
-  delay buffers draw 2.0 of the top's 3.6 mW there at SS (record 20,
-  section 4). Two tree stage trials on the slice (root gate at the clock
-  pin with gates sized by fanout, and delay chains in smaller cells) were
-  not taken into the flow.
+* The power ratios miss their limits: idle 22.9% and quarter load 50.9% on
+  slice run 34 and top run 36 before its clock net step (record 21), 31.0%
+  and 58.5% on the last signed-off runs. At idle the top's clock tree
+  draws most of the power, in delay buffers that pad the top's registers
+  to the slices and in the leaf buffers of its free registers. Smaller
+  tree cells cut the slices' idle power by half at the tree stage but
+  added insertion delay and hold buffers, and were not taken.
 * Hold on the ring domain's scan enables is not timed in the shift mode
   (the core domain's is, and is met in top run 28).
 * A core reset while a response frame is on `rg_out` can cut the frame
@@ -163,14 +168,22 @@ frame.
   configuration bus beside each slice column (design review, row 21) was
   tried in a separate work tree (record 15, section 4) and is not in the
   design.
-* The intake's data register now loads in every ready cycle, which costs
-  power at idle when the parser's data toggles (record 14, section 7).
+* The intake's data gate opens in every ready cycle (record 14). Since
+  commit 1dfec5d `lk_valid` selects the register's data, so the hash and
+  the request queues' inputs hold at idle, but the gate and the 64 flops'
+  clock pins still switch in every idle cycle (record 21).
 * Top run 29's tree stage inserted 4,214 hold buffers, against 2,887 in
   top run 28, after its new port register alignment; the cause was not
   measured (record 16).
 * The port register alignment and the leaf split of record 16 patch the
-  stock clock tree after it is built; the clock structure designed from
-  the data flow (closure issue, R1) is not done.
+  top's clock tree after it is built. The top's tree is not designed from
+  the data flow.
+* The ECO stage's clock net step stopped on DRT-0218 in top run 36: the
+  last threshold swaps had given cells masters without stored access
+  points. Commit 2937caa computes access points before the step's route.
+  Run again, the step then stopped in its third pass on DRT-1231 at the
+  scan enable pin of a neighbouring flop, as the hold buffer stage's trial
+  did on top run 35; the cause was not found (record 21).
 
 ## Layout
 
