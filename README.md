@@ -25,11 +25,14 @@ sign-off with a mean clock insertion delay of 337 ps instead of 443 ps.
 Top run 36 stopped in its ECO stage: the clock net step's route stopped on
 a pin without access point (DRT-1231) of a neighbouring flop, and before
 that step 4 leaf clock pins exceed the 60 ps slew limit at TT (89.4 ps
-worst), so the top has no final database on the new flow. Those misses
-stand in `signoff/pending`. The hand-off views of both levels build and
+worst), so the top has no final database on the new flow. On slice run
+34 with top run 36 as it stood before that step, the power ratios are
+22.9% idle and 50.9% quarter load, still missed. Those misses stand in
+`signoff/pending`. The hand-off views of both levels build and
 read back for runs 33 and 35 (`make handoff`, record 20). CI runs the
 early checks from the slice's global placement (`.ci/run`, `make -j 6
-check`).
+check`); a clean clone of commit 9267380 passed it with an empty HOME, with
+nothing else running, in 547 s (record 21).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 33 and top run 35
