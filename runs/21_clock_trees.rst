@@ -356,14 +356,20 @@ to corrections of section 7.4: the second chain ahead of the slice's free
 registers, the figure that the top reads from the slice view, and the
 distances of the insertion delay derivation.
 
-10 Open and unchecked
+10 CI
+=====
+
+A clean clone of commit 9267380 passed ``.ci/run`` with an empty HOME and
+nothing else running in 547 s.
+
+11 Open and unchecked
 =====================
 
 * Top run 36 stopped in its ECO stage (section 7), so the new flow has no
   routed top that passes, and ``make signoff`` of the landing commit is
   expected to stop there too. The last flow that passed at both levels is
   that of commit e97ac9b.
-* The top's leaf clock nets: three pass the slew limit on the new tree,
+* The top's leaf clock nets: three exceed the slew limit on the new tree,
   and one of them is not one that the clock net step lifts.
 * DRT-1231 on a neighbouring net's pin, in both ECO routes that hold the
   other nets: cause not found.
