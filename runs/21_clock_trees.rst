@@ -319,6 +319,11 @@ final database, and the top has not been through sign-off on the new
 flow. The stage's own figures before the stop were setup +6.8 ps and hold
 +2.4 ps.
 
+The pictures ``pangolin_lpm_run36_placed.png`` and
+``pangolin_lpm_run36_routed.png`` in ``runs/`` show top run 36 placed and
+as the ECO stage left it (``5_4_eco.odb``); ``lpm_slice_placed.png`` and
+``lpm_slice_routed.png`` now show slice run 34.
+
 8 Power
 =======
 

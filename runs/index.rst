@@ -192,11 +192,15 @@ flow's own estimates, and it was stopped at global route (record 16).
 The pictures are drawn by ``flow/scripts/layout_picture.py`` from the
 databases named in their titles (``make pictures``).
 
-* ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 33,
+* ``lpm_slice_placed.png`` and ``lpm_slice_routed.png``: slice run 34,
   SRAMs, cells by unit, the lane fences and the spine-edge pins
 * ``pangolin_lpm_placed.png`` and ``pangolin_lpm_routed.png``: top run 35
   with slice run 33, slices, tag SRAM, spine cells by unit, and the north
   and south M7 pin nets
+* ``pangolin_lpm_run36_placed.png`` and ``pangolin_lpm_run36_routed.png``:
+  top run 36 with slice run 34, placed, and routed as its ECO stage left
+  it before the clock net step that stopped (``5_4_eco.odb``, record 21),
+  drawn by the same script in the run's clone
 * ``ir_lpm_slice_VDD.png``, ``ir_lpm_slice_VSS.png``,
   ``ir_pangolin_lpm_VDD.png`` and ``ir_pangolin_lpm_VSS.png``: static drop
   at 1.25 times full load on slice run 32 and top run 33, drawn by
