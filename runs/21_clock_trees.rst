@@ -378,6 +378,12 @@ nothing else running in 547 s.
   and one of them is not one that the clock net step lifts.
 * DRT-1231 on a neighbouring net's pin, in both ECO routes that hold the
   other nets: cause not found.
+* The project's own checks (``scan-sim``, ``reset-sim``, ``slvt-check``,
+  ``gating-check``, ``ir-maps``, ``flat-timing`` and ``make power-final``
+  itself) were not run on the new flow, since they need the final top;
+  their figures stay those of slice run 33 and top run 35 (record 20).
+  The slice clock report ran on slice run 34's final database (mean
+  336.9 ps, earliest 285.4 ps, latest 399.6 ps at SS).
 * The power ratios still miss (section 8), and their figures rest on top
   run 36's netlist before its clock net step, with parasitics extracted
   before the last swaps.
