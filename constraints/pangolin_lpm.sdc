@@ -165,11 +165,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Ring crossings (clk and ring_clk)
 # ----------------------------------------------------------------------------
 
-# The only paths between the clocks are the Gray-coded pointers and frame
-# words of the ring node's FIFOs and the reset and toggle handshakes, each
-# read through a synchronizer or only after its pointer has been synchronized. One core
-# period, without clock latency, keeps the bits of a Gray count in order and
-# the words settled before their pointer arrives.
+# The only paths between the clocks are the Gray-coded read pointers and
+# commit counts of the ring node's FIFOs, their words and last-word flags,
+# and the reset and toggle handshakes. Each is read through a synchronizer,
+# or only after its count has been synchronized. A Gray count steps by at
+# most one per write edge. One core period, without clock latency, keeps
+# its bits in order and the words settled before their count arrives.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 

@@ -145,7 +145,7 @@ reason = "the same raw resets into the same two-flop synchronizers, which the se
 scheme = "synchroniser"
 from   = ["u_request_crossing.commit_gray", "u_request_crossing.read_gray",
           "u_response_crossing.commit_gray", "u_response_crossing.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing at a time"
+reason = "Gray-coded FIFO read pointers and frame commit counts, each stepping by at most one per write clock edge, so one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -159,8 +159,9 @@ reason = "error events as toggles, each held until the next event"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_request_crossing.g_entry*.word", "u_response_crossing.g_entry*.word"]
-reason = "FIFO words, read only at entries below the synchronized commit pointer and written only at entries above the synchronized read pointer"
+from   = ["u_request_crossing.g_entry*.word", "u_response_crossing.g_entry*.word",
+          "u_request_crossing.g_entry*.last", "u_response_crossing.g_entry*.last"]
+reason = "FIFO words and their last-word flags, read only in frames that the synchronized commit count has published and written only at entries above the synchronized read pointer"
 
 # ============================================================================
 # Power

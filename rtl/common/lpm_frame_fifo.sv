@@ -44,17 +44,23 @@ module lpm_frame_fifo #(
   // Read pointers
   pointer_t read_pointer;
   pointer_t read_gray;
+  pointer_t frames_read;
+  pointer_t frames_read_gray;
+  pointer_t next_frames_read;
   pointer_t commit_gray_synced;
   pointer_t next_read_pointer;
 
   // ==========================================================================
   // Write domain
   // ==========================================================================
-  // write_pointer counts every word written, commit_pointer only the
-  // published ones. Only the Gray copy of commit_pointer leaves the domain.
+  // write_pointer counts every word written and commit_pointer the words of
+  // committed frames. A commit can publish several words at once, so what
+  // crosses is a Gray count of committed frames, which steps by one per
+  // commit. Each word carries a flag that marks the last word of its frame.
 
   pointer_t write_pointer;
   pointer_t commit_pointer;
+  pointer_t commit_count;
   pointer_t commit_gray;
   pointer_t read_gray_synced;
   pointer_t read_pointer_synced;
@@ -63,7 +69,9 @@ module lpm_frame_fifo #(
   logic     write_accept;
   logic     frame_overflow;
   logic     frame_dropped;
+  logic     frame_published;
   pointer_t next_write_pointer;
+  logic [INDEX_BITS-1:0] last_entry;
 
   lpm_sync #(
     .WIDTH (POINTER_BITS)
@@ -79,15 +87,18 @@ module lpm_frame_fifo #(
   assign write_space         = write_reset ? '0 : POINTER_BITS'(DEPTH) - used_words;
   assign write_accept        = write_valid && !full && !write_abort;
   assign next_write_pointer  = write_pointer + POINTER_BITS'(write_accept);
+  assign last_entry          = next_write_pointer[INDEX_BITS-1:0] - INDEX_BITS'(1);
 
   // A word lost to a full FIFO would leave a gap in its frame, so the
   // frame is dropped at its commit instead of being published.
-  assign frame_dropped = frame_overflow || (write_valid && full);
+  assign frame_dropped   = frame_overflow || (write_valid && full);
+  assign frame_published = write_commit && !write_abort && !frame_dropped && next_write_pointer != commit_pointer;
 
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_pointer  <= '0;
       commit_pointer <= '0;
+      commit_count   <= '0;
       commit_gray    <= '0;
       frame_overflow <= 1'b0;
     end
@@ -98,8 +109,11 @@ module lpm_frame_fifo #(
     else if (write_commit) begin
       write_pointer  <= next_write_pointer;
       commit_pointer <= next_write_pointer;
-      commit_gray    <= binary_to_gray(next_write_pointer);
       frame_overflow <= 1'b0;
+      if (frame_published) begin
+        commit_count <= commit_count + POINTER_BITS'(1);
+        commit_gray  <= binary_to_gray(commit_count + POINTER_BITS'(1));
+      end
     end
     else begin
       write_pointer  <= next_write_pointer;
@@ -110,16 +124,30 @@ module lpm_frame_fifo #(
   // ==========================================================================
   // Storage
   // ==========================================================================
-  // Each entry is clocked only in the cycle it is written.
+  // Each entry is clocked only in the cycle it is written. The last-word
+  // flags are set by the word itself when it comes with the commit, and
+  // otherwise at the commit, on the entry written last.
 
   logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0] entry_last;
+  logic             last_clk;
+
+  lpm_clock_gate u_last_gate (
+    .clk         (write_clk),
+    .enable      (write_accept || frame_published),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
     logic             entry_write;
+    logic             last_load;
     logic [WIDTH-1:0] word;
+    logic             last;
 
     assign entry_write = write_accept && (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(entry));
+    assign last_load   = entry_write || (frame_published && last_entry == INDEX_BITS'(entry));
 
     lpm_clock_gate u_clock_gate (
       .clk         (write_clk),
@@ -132,33 +160,50 @@ module lpm_frame_fifo #(
       word <= write_data;
     end
 
-    assign entries[entry] = word;
+    always_ff @(posedge last_clk) begin
+      if (last_load) begin
+        last <= frame_published;
+      end
+    end
+
+    assign entries[entry]    = word;
+    assign entry_last[entry] = last;
   end
 
   // ==========================================================================
   // Read domain
   // ==========================================================================
+  // A frame is readable once its commit count has arrived. Its words were
+  // written before that, and the count ends it at its last-word flag.
+
+  logic read_last;
 
   lpm_sync #(
     .WIDTH (POINTER_BITS)
-  ) u_commit_pointer_sync (
+  ) u_commit_count_sync (
     .clk (read_clk),
     .d   (commit_gray),
     .q   (commit_gray_synced)
   );
 
-  assign read_valid        = !read_reset && (read_gray != commit_gray_synced);
+  assign read_valid        = !read_reset && (commit_gray_synced != frames_read_gray);
   assign read_data         = entries[read_pointer[INDEX_BITS-1:0]];
+  assign read_last         = entry_last[read_pointer[INDEX_BITS-1:0]];
   assign next_read_pointer = read_pointer + POINTER_BITS'(read_pop && read_valid);
+  assign next_frames_read  = frames_read + POINTER_BITS'(read_pop && read_valid && read_last);
 
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      read_pointer     <= '0;
+      read_gray        <= '0;
+      frames_read      <= '0;
+      frames_read_gray <= '0;
     end
     else begin
-      read_pointer <= next_read_pointer;
-      read_gray    <= binary_to_gray(next_read_pointer);
+      read_pointer     <= next_read_pointer;
+      read_gray        <= binary_to_gray(next_read_pointer);
+      frames_read      <= next_frames_read;
+      frames_read_gray <= binary_to_gray(next_frames_read);
     end
   end
 

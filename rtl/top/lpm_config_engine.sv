@@ -324,7 +324,9 @@ module lpm_config_engine
           end
         end
         STATE_FENCE_WAIT: begin
-          if (!fence_pending) begin
+          if (crossing_reset || cancelled) begin
+            state <= STATE_IDLE;
+          end else if (!fence_pending) begin
             response_words <= 3'd1;
             state          <= STATE_RESPOND;
           end

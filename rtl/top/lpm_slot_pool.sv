@@ -213,9 +213,10 @@ module lpm_slot_pool
       end
     end
 
-    // Slots counted by a fence: neither free nor an unused candidate
+    // Slots counted by a fence. A candidate is still marked free in the cycle
+    // after its search, so there the allocation itself decides.
     for (genvar i = 0; i < HALF; i++) begin : g_held
-      assign held[HALF*h + i] = !available[i] && !(valid && !consume[h] && slot_index == 6'(i));
+      assign held[HALF*h + i] = (valid && slot_index == 6'(i)) ? consume[h] : !available[i];
     end
 
     // Checks
