@@ -16,6 +16,33 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 source [file join [file dirname [info script]] pin_guides.tcl]
 
+# ============================================================================
+# Leaf clock nets on M4 and M5
+# ============================================================================
+# The clock layer floor (MIN_CLK_ROUTING_LAYER, M4) binds only the router's
+# non-leaf clock nets, so a leaf net is routed like a signal and may run
+# tens of um on M2 and M3. Every clock net's long M2 and M3 guides move two
+# layers up before the detailed route, with stacks down to the pins, as the
+# ECO's clock net step does on the routed top (eco_guides.tcl).
+source [file join [file dirname [info script]] .. scripts eco_guides.tcl]
+
+set lifted_nets 0
+set lifted_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set guides [eco_guides $net]
+  set lifted [eco_lifted_guides $guides]
+  if {$lifted eq [lsort -unique $guides]} continue
+  set moved 0
+  foreach guide $guides {
+    if {[lsearch -exact $lifted $guide] < 0} { incr moved }
+  }
+  eco_write_guides $net $lifted
+  incr lifted_nets
+  incr lifted_guides $moved
+}
+utl::info FLW 1060 "global route: $lifted_guides M2 and M3 guides of $lifted_nets clock nets moved to M4 and M5"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -10,7 +10,10 @@
 # routed like a signal and may run tens of um on M2 and M3, which have
 # 1.9 to 2.3 times the resistance of M4 and M5 per um (the platform's
 # setRC.tcl). On top run 33, 10.5 of the 14.8 mm of leaf clock wire lay on
-# M2 and M3, and the one pin over the limit was fed by 36 um of M3.
+# M2 and M3, and the one pin over the limit was fed by 36 um of M3. The
+# top's global route lifts the clock guides in the same way before the
+# first detailed route, so this step serves the nets that the detailed
+# router still took down to M2 and M3.
 #
 # Each listed net with at least half of its wire on M1 to M3 (the others
 # gain nothing) loses its wires, and its guides are rewritten: every

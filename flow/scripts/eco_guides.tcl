@@ -3,8 +3,9 @@
 # ============================================================================
 #
 # Sourced by eco_clock_nets.tcl and eco_hold_buffers.tcl once the routed
-# database is loaded. An ECO stage on the routed top routes only the nets
-# that it changed (run record 19):
+# database is loaded, and by the top's global route for its clock guides.
+# An ECO stage on the routed top routes only the nets that it changed (run
+# record 19):
 #
 # * It writes their guides itself, and no global route runs: a global route
 #   in a new session rewrote the guides of 4,575 nets that the ECO had not
