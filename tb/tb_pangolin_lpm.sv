@@ -34,6 +34,10 @@ module tb_pangolin_lpm;
   // back: the action stage, the spine result queue, the walk contexts, the
   // slice input queue and the spine request queue, each filled to its depth
   localparam int  SLICE_HOLD       = RESULT_CREDITS + 4 + CONTEXTS + 4 + 2;
+  // Credits come back this far apart when the order of single results
+  // against a ring response is checked: far more than the 3 core edges from
+  // a result to a FENCE commit plus up to 4 ring edges to rg_out
+  localparam int  CREDIT_SPACING   = 100;
   localparam real WATCHDOG_NS      = 60000.0;
 
   // Ring opcodes
@@ -220,6 +224,8 @@ module tb_pangolin_lpm;
   int     credit_delay_max = 0;
   bit     credit_hold = 1'b0;
   longint credit_release = 0;
+  int     credit_spacing = 0;
+  longint credit_last = 0;
 
   // TCAM
   bit [27:0] tcam_due      [longint];
@@ -296,6 +302,15 @@ module tb_pangolin_lpm;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Time of the latest rising clk edge, and the period seen
+  real clk_rise_ns = 0.0;
+  real clk_step_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_step_ns = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
+  end
 
   // ==========================================================================
   // Core side, every falling clk edge
@@ -412,18 +427,31 @@ module tb_pangolin_lpm;
     flight_state.delete(int'(tag));
   endfunction
 
-  // One credit goes back per cycle with rs_credit high
+  // Up to 200 cycles for every result to leave and every credit to return
+  task automatic credits_settle();
+    repeat (200) begin
+      if (outstanding == 0 && credit_due.size() == 0)
+        break;
+      @(negedge clk);
+    end
+  endtask
+
+  // One credit goes back per cycle with rs_credit high, or one every
+  // credit_spacing cycles when that is set
   function automatic void credit_step();
     int pick = -1;
     rs_credit = 1'b0;
     if (!rst_n || credit_hold)
+      return;
+    if (credit_spacing > 0 && cycle < credit_last + credit_spacing)
       return;
     foreach (credit_due[i])
       if (pick < 0 && credit_due[i] <= cycle)
         pick = i;
     if (pick >= 0) begin
       credit_due.delete(pick);
-      rs_credit = 1'b1;
+      rs_credit   = 1'b1;
+      credit_last = cycle;
       outstanding--;
     end
   endfunction
@@ -673,11 +701,16 @@ module tb_pangolin_lpm;
 
   // One idle ring cycle with ring_rst_n low
   task automatic ring_reset_pulse();
+    ring_idle(1, 1'b1);
+  endtask
+
+  task automatic ring_idle(int count, bit reset_low = 1'b0);
     ring_slot_t slot = '0;
     longint     target;
-    slot.reset_low = 1'b1;
-    ring_tx.push_back(slot);
-    ring_tx_pushed++;
+    slot.reset_low = reset_low;
+    repeat (count)
+      ring_tx.push_back(slot);
+    ring_tx_pushed += count;
     target = ring_tx_pushed;
     wait (ring_tx_done >= target);
   endtask
@@ -1140,11 +1173,7 @@ module tb_pangolin_lpm;
     longint    deadline;
     for (int round = 0; round < 2; round++) begin
       wait_quiet("slot refill");
-      repeat (200) begin
-        if (outstanding == 0 && credit_due.size() == 0)
-          break;
-        @(negedge clk);
-      end
+      credits_settle();
       credits_hold();
 
       // The block's own 16 credits are spent first
@@ -1228,11 +1257,7 @@ module tb_pangolin_lpm;
     bit [47:0] keys [$];
     longint    prior;
     wait_quiet(what);
-    repeat (200) begin
-      if (outstanding == 0 && credit_due.size() == 0)
-        break;
-      @(negedge clk);
-    end
+    credits_settle();
     credits_hold();
     prior = results_count;
     for (int i = 0; i < 24; i++)
@@ -1305,11 +1330,7 @@ module tb_pangolin_lpm;
     int held;
     slices.push_back(slice);
     wait_quiet(what);
-    repeat (200) begin
-      if (outstanding == 0 && credit_due.size() == 0)
-        break;
-      @(negedge clk);
-    end
+    credits_settle();
     order_accepted.delete();
     order_returned.delete();
     log_order = 1'b1;
@@ -1828,6 +1849,60 @@ module tb_pangolin_lpm;
     error_expect(6'h00, "ring reset in a forwarded frame");
   endtask
 
+  // A ring reset abandons a FENCE that waits for held results (interface,
+  // sections 10.2 and 11), so the frames after the reset do not queue behind
+  // it. Twelve two-word register writes, the first header sampled 7 ring
+  // cycles after ring_rst_n rises, would overflow the request crossing if
+  // they did.
+  task automatic fence_ring_reset();
+    int        slices [$] = '{1, 2, 5, 6};
+    bit [47:0] keys [$];
+    bit [31:0] value;
+    bit        ok;
+    longint    prior;
+    longint    deadline;
+
+    wait_quiet("before a FENCE across a ring reset");
+    credits_hold();
+    for (int i = 0; i < 40; i++)
+      keys.push_back(spread_key(slices[i % 4], i[2]));
+    prior       = accepted_count;
+    deadline    = cycle + 1000;
+    manual_keys = keys;
+    manual_gap  = 0;
+    manual_next = cycle;
+    offer_mode  = MODE_MANUAL;
+    while (accepted_count - prior < 40 && cycle < deadline)
+      @(negedge clk);
+    offer_mode = MODE_OFF;
+    if (accepted_count - prior != 40)
+      fail($sformatf("bench: %0d of 40 lookups taken with results held", accepted_count - prior));
+    cycles(50);
+
+    ring_send(make_frame({OP_FENCE, 4'h0, 24'h0}), 8);
+    ring_expect_nothing("FENCE while results are held, before a ring reset", 10);
+
+    // Two reset cycles, then 7 idle cycles from the rise
+    ring_idle(2, 1'b1);
+    ring_idle(7);
+    for (int i = 0; i < 12; i++)
+      ring_send(frame_add(make_frame({OP_REG_WRITE, 4'h0, 16'h0, REG_HASH_KEY}),
+                          32'h7E5E_7000 + 32'(i)), 1);
+
+    // Results are still held back
+    reg_read_maybe(REG_HASH_KEY, RESPONSE_TIMEOUT, value, ok);
+    if (!ok)
+      fail("no response to REG_READ after a ring reset, with a FENCE waiting before the reset");
+    else if (value != 32'h7E5E_700B)
+      fail($sformatf("HASH_KEY reads %h after twelve writes behind a ring reset, expected 7e5e700b",
+                     value));
+    credits_release();
+    wait_quiet("FENCE across a ring reset");
+    ring_expect_nothing("FENCE abandoned by a ring reset", 30);
+    reg_expect(REG_HASH_KEY, 32'h7E5E_700B, 32'hFFFF_FFFF, "HASH_KEY after writes behind a ring reset");
+    error_expect(6'h00, "writes behind a ring reset");
+  endtask
+
   task automatic test_ring_reset();
     bit [31:0]  hash_key = 32'hA5A5_1234;
     lpm_builder image;
@@ -1899,6 +1974,16 @@ module tb_pangolin_lpm;
     forwarded_frame_reset(leaf_word);
     cycles(200);
     stream_stop();
+
+    fence_ring_reset();
+    set_hash_key(hash_key);
+    reg_expect(REG_HASH_KEY, hash_key, 32'hFFFF_FFFF, "HASH_KEY restored");
+
+    // The reset empties the response crossing, so the leaf response takes
+    // its words 0 to 4 and the register response words 5 and 6
+    ring_idle(2, 1'b1);
+    ring_idle(7);
+    queued_responses(2, 250);
   endtask
 
   // Lookups well apart, so each TCAM result pairs only with its own key
@@ -2436,6 +2521,159 @@ module tb_pangolin_lpm;
     table_check_many(items);
   endtask
 
+  // Lookups to one slice are accepted on consecutive edges around the edge
+  // at which the core side takes a FENCE, while the block holds no result
+  // credit. That edge c is the third clk edge after ring edge r + 2, or the
+  // fourth (interface, section 7.5), so every lookup accepted up to the third
+  // is covered whichever it is. Credits then come back one at a time, and
+  // FENCE_DONE must not reach rg_out before the last covered result has left.
+  task automatic fence_take_edge();
+    bit [47:0] key    = spread_key(3, 1'b0);
+    bit [31:0] header = {OP_FENCE, 4'h0, 24'h0};
+    bit [47:0] keys [$];
+    longint    prior;
+    longint    predicted;
+    longint    earliest;
+    longint    deadline;
+    real       ring_edge_ns;
+    real       rise_ns;
+    int        rises;
+    int        missing;
+    int        later;
+    bit        accepted;
+    bit        seen;
+    bit        ok;
+    frame_t    frame;
+
+    wait_quiet("before the FENCE take edge");
+    credits_settle();
+
+    // The action stage takes 16 results and returns no credit
+    credits_hold();
+    for (int i = 0; i < RESULT_CREDITS; i++)
+      keys.push_back(key);
+    prior = results_count;
+    run_keys(keys, 0, "results held before the FENCE take edge");
+    if (results_count - prior != RESULT_CREDITS)
+      fail($sformatf("bench: %0d of %0d results left before the FENCE take edge",
+                     results_count - prior, RESULT_CREDITS));
+
+    keys.delete();
+    for (int i = 0; i < 6; i++)
+      keys.push_back(key);
+    accept_log.delete();
+    log_accepts = 1'b1;
+    fork
+      ring_send(make_frame(header), 8);
+      begin
+        // Ring edge r samples the header
+        do
+          @(posedge ring_clk);
+        while (!(rg_in_valid === 1'b1 && rg_in_data == header));
+        ring_edge_ns = $realtime + 2.0 * RING_PERIOD_NS;
+
+        // Offers from three edges before the predicted c to two after it
+        @(negedge clk);
+        predicted = cycle;
+        rise_ns   = clk_rise_ns;
+        while (rise_ns <= ring_edge_ns + 0.0005) begin
+          rise_ns += clk_step_ns;
+          predicted++;
+        end
+        predicted  += 2;
+        manual_keys = keys;
+        manual_gap  = 0;
+        manual_next = predicted - 4;
+        offer_mode  = MODE_MANUAL;
+
+        // The third rising clk edge after ring edge r + 2, counted as it happens
+        repeat (2)
+          @(posedge ring_clk);
+        ring_edge_ns = $realtime;
+        rises = 0;
+        while (rises < 3) begin
+          @(posedge clk);
+          if ($realtime > ring_edge_ns)
+            rises++;
+        end
+        @(negedge clk);
+        earliest = cycle;
+      end
+    join
+    deadline = cycle + 200;
+    while ((manual_keys.size() > 0 || offer_valid) && cycle < deadline)
+      @(negedge clk);
+    offer_mode  = MODE_OFF;
+    log_accepts = 1'b0;
+    if (predicted != earliest)
+      fail($sformatf("bench: FENCE take edge predicted at %0d, found at %0d", predicted, earliest));
+    for (longint wanted = earliest - 2; wanted <= earliest + 1; wanted++) begin
+      accepted = 1'b0;
+      foreach (accept_log[i])
+        if (accept_log[i] == wanted)
+          accepted = 1'b1;
+      if (!accepted)
+        fail($sformatf("bench: no lookup accepted at edge %0d, around the FENCE take edge %0d",
+                       wanted, earliest));
+    end
+
+    // One credit every CREDIT_SPACING cycles, then the response header on rg_out
+    credit_spacing = CREDIT_SPACING;
+    credits_release();
+    seen     = 1'b0;
+    deadline = ring_cycle + RESPONSE_TIMEOUT;
+    while (!seen && ring_cycle < deadline) begin
+      @(negedge ring_clk);
+      seen = rg_out_valid === 1'b1 && rg_out_data == {OP_FENCE_DONE, 28'h0};
+    end
+    missing = 0;
+    later   = 0;
+    foreach (flight_cycle[tag])
+      if (flight_state[tag] == STATE_LIVE && flight_cycle[tag] <= earliest)
+        missing++;
+      else if (flight_state[tag] == STATE_LIVE && flight_cycle[tag] == earliest + 1)
+        later++;
+    if (!seen)
+      fail("FENCE at the take edge: no response after the results were released");
+    else if (missing > 0)
+      fail($sformatf("FENCE_DONE on rg_out while %0d of the lookups accepted up to edge %0d are in flight; the FENCE was taken at edge %0d or %0d",
+                     missing, earliest, earliest, earliest + 1));
+    else if (later > 0)
+      note($sformatf("FENCE taken at edge %0d or %0d answered after the lookups up to edge %0d left, before the next one",
+                     earliest, earliest + 1, earliest));
+    else
+      note($sformatf("FENCE taken at edge %0d or %0d answered after the lookups up to edge %0d left, and the next one",
+                     earliest, earliest + 1, earliest));
+    credit_spacing = 0;
+    ring_receive({OP_FENCE_DONE, 4'h0, 24'h0}, RESPONSE_TIMEOUT, frame, ok);
+    if (ok && frame.length != 1)
+      fail($sformatf("FENCE at the take edge: response%s", frame_text(frame)));
+    wait_quiet("FENCE take edge");
+  endtask
+
+  // A leaf read and a register read sent close together, so the register
+  // response is committed while the leaf response is still in the response
+  // crossing or on rg_out. Both must leave whole.
+  task automatic queued_responses(int slice, int word);
+    bit [23:0] address = table_address(slice, MEMORY_LEAF, word);
+    frame_t    frame;
+    bit        ok;
+
+    ring_send(make_frame({OP_TABLE_READ, 4'h0, address}), 1);
+    ring_send(make_frame({OP_REG_READ, 4'h0, 16'h0, REG_HASH_KEY}), 8);
+    ring_receive({OP_TABLE_DATA, 4'h0, address}, RESPONSE_TIMEOUT, frame, ok);
+    if (!ok || frame.length != 5)
+      fail($sformatf("leaf read ahead of a register read: response%s", frame_text(frame)));
+    else if (model.written[slice][MEMORY_LEAF][word] &&
+             {frame.words[4], frame.words[3], frame.words[2], frame.words[1]} !=
+             model.get(slice, MEMORY_LEAF, word))
+      fail($sformatf("leaf read ahead of a register read returns%s", frame_text(frame)));
+    ring_receive({OP_REG_DATA, 4'h0, 16'h0, REG_HASH_KEY}, RESPONSE_TIMEOUT, frame, ok);
+    if (!ok || frame.length != 2 || frame.words[1] != model.hash_key)
+      fail($sformatf("register read behind a leaf read: response%s", frame_text(frame)));
+    ring_expect_nothing("responses queued in the response crossing");
+  endtask
+
   task automatic test_ring();
     bit [31:0]    hash_key = 32'hC0FF_EE01;
     frame_t       frame;
@@ -2543,6 +2781,8 @@ module tb_pangolin_lpm;
     wait_quiet("ring");
 
     fence_reuse();
+    fence_take_edge();
+    queued_responses(3, 0);
   endtask
 
   // ==========================================================================

@@ -207,4 +207,48 @@ module lpm_frame_fifo #(
     end
   end
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // Each Gray count that leaves its domain changes by at most one bit at an
+  // edge. The edge after a reset is left out, because a reset moves the
+  // count to zero in one step.
+
+  logic     write_checking;
+  logic     write_reset_before;
+  pointer_t commit_gray_before;
+  logic     read_checking;
+  logic     read_reset_before;
+  pointer_t read_gray_before;
+
+  lpm_check_enable u_write_check_enable (
+    .clk      (write_clk),
+    .reset    (write_reset),
+    .checking (write_checking)
+  );
+
+  lpm_check_enable u_read_check_enable (
+    .clk      (read_clk),
+    .reset    (read_reset),
+    .checking (read_checking)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_reset_before <= write_reset;
+    commit_gray_before <= commit_gray;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_reset_before <= read_reset;
+    read_gray_before  <= read_gray;
+  end
+
+  assert property (@(posedge write_clk) disable iff (write_reset || write_reset_before || !write_checking)
+                   $onehot0(commit_gray ^ commit_gray_before))
+    else $error("commit count changed by more than one bit");
+
+  assert property (@(posedge read_clk) disable iff (read_reset || read_reset_before || !read_checking)
+                   $onehot0(read_gray ^ read_gray_before))
+    else $error("read pointer changed by more than one bit");
+
 endmodule
