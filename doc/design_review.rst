@@ -330,3 +330,66 @@ the RTL rules out, and the reason stands in the fix column.
        ``lk_valid`` arrives 400 ps after the register mean, which left the
        gate's enable 47.1 ps short in top run 24.
      - Sign-off ``slack`` at the top
+
+
+5 Ring crossings, fence coverage and resets
+===========================================
+
+The ring crossings' commit count, the fence's coverage and its end at a
+ring reset, and the timing statements of the interface that touch them
+(specification, section 6, and interface, sections 3.1, 7.4, 7.5, 9, 10
+and 12) were reviewed with only the requirements and those documents as
+input. The review reported the five cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A core reset returns the response crossing's commit count to zero
+       in one step. If a ring edge takes the new count before the ring
+       half sees the hold request, an idle node reads stale words as a
+       frame and sends it.
+     - high
+     - None yet. The hold request leaves one core cycle before the count
+       changes, so in the RTL the ring half always sees the request first.
+       In silicon that order rests on the two paths' delays, which the
+       constraints bound only to one core period each. The integration
+       notes list it as open.
+     - None
+   * - 31
+     - The drain condition of interface section 9 left out the intake
+       register, so a lookup accepted at edge w + 1 seemed to meet the
+       march.
+     - high
+     - None in the RTL, whose drain condition includes the intake's
+       request. Section 9 now names the term.
+     - Bench run ``bist`` (lookups swept across the edges of the
+       ``BIST`` write)
+   * - 32
+     - A second BIST run could take the done bits that the first run left
+       in the slices, which clear only at edge d + 6.
+     - medium
+     - None in the RTL, which stays running for at least 16 edges. Section
+       9 now says so.
+     - Bench run ``bist`` (two runs)
+   * - 33
+     - The room rule of interface section 7.4 did not say which error a bad
+       header without room sets.
+     - medium
+     - Section 7.4 says that a bad header sets ``ERROR[2]`` alone whatever
+       the room, as the ring node's header check comes first.
+     - No bench run was written for it
+   * - 34
+     - Nothing on the ring shows that a reset abandoned a waiting
+       ``FENCE``, so a host waits for its response without bound.
+     - medium
+     - The host rule of the integration notes, section 6, says that the
+       host must be told of both resets by the system's reset control.
+     - Bench run ``ring_reset`` (a ring reset while a ``FENCE`` waits).
+       No run resets the core while a ``FENCE`` waits

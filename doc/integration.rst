@@ -240,9 +240,8 @@ cycles after ``rst_n`` rises, or less than 7 ring cycles after
 ``ring_rst_n`` rises, may be discarded without error. Every later frame is
 taken. A ring reset cuts a frame being forwarded, and the node ignores the
 ring until it has sampled ``rg_in_valid`` low once. A core reset can also
-cut short a response frame already on ``rg_out``, when its words straddle
-the wrap of the response crossing's pointers. The host's rules after either
-reset are in section 6.
+cut short a response frame already on ``rg_out`` (interface, section 10.1).
+The host's rules after either reset are in section 6.
 
 
 4 Action stage and result port
@@ -306,7 +305,11 @@ Leave at least 8 idle cycles after every              Room for the addressed nod
 ``TABLE_READ``, ``REG_READ`` or ``FENCE`` frame,      response and for its forwarding FIFO to drain
 whatever node it addresses
 After a ``FENCE``, send nothing more to that node     The fence may wait without bound, and later
-until its response has returned                       frames would fill the request crossing
+until its response has returned or a core or ring     frames would fill the request crossing. Either
+reset has ended the wait                              reset abandons the fence without a response,
+                                                      and nothing on the ring shows it, so the host
+                                                      must be told of both resets by the system's
+                                                      reset control
 Set each hop count to the number of nodes between     The hop count is the only address of a node
 the host and the addressed node
 Start no frame for this node within 13 ring cycles    Frames in those windows may be discarded
@@ -327,9 +330,10 @@ Re-send table writes not confirmed by a later         A reset may abandon an acc
 Accesses to one node run one at a time in ring order, so a read returns
 every earlier write to its word, and a ``FENCE`` response also confirms
 every earlier access to that node. A ``FENCE`` completes when every lookup
-accepted before it reached the core has left the result port, so it waits
-as long as the action stage withholds credits. The shortest spacing of each
-kind of frame to one node is given in the specification, section 6.
+accepted up to the edge at which the core side takes it has left the result
+port, so it waits as long as the action stage withholds credits. The
+shortest spacing of each kind of frame to one node is given in the
+specification, section 6.
 
 The hash key in ``HASH_KEY`` is chosen by software. A random 32-bit key,
 kept secret from the traffic sources, keeps a chosen set of /16s from
@@ -509,9 +513,13 @@ Idle power                 31.0% of full load against 15% (slices 18.9%, top 50.
 Quarter-load power         58.5% of full load against 40% (slices 53.7%, top 66.4%, ``make
                            power-final``)
 ``scan_en`` hold           The ring domain's scan enables have no hold check (section 7)
-Response frame cut         Seen in a simulation of the response crossing alone, which sent 2 of 5
-                           words. The whole block was not simulated for it, and the bench has no test
-                           of it (section 3)
+Response frame cut         A core reset can cut short a response frame on ``rg_out`` (section 3). The
+                           bench has no test of it
+Commit count at reset      A core reset returns the response crossing's commit count to zero one core
+                           cycle after the hold request leaves for the ring half. The ring half must
+                           see the request first, or an idle node can send stale words as a frame. The
+                           order rests on the two paths' delays, which the constraints bound only to
+                           one core period each (design review, row 30)
 BIST fail bits             The bench holds ``rg_out_data`` in 2-state variables, so in gate simulation
                            an unknown bit on the ring output, a BIST fail bit included, reads as 0
 ========================== ==============================================================================

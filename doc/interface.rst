@@ -92,6 +92,10 @@ holds:
 * a slice request queue could overflow if those lookups and the one it
   admits all went to that slice.
 
+Otherwise it is high. The conditions are evaluated in the cycle before
+``lk_ready`` is sampled, and a lookup that may be accepted at the edge that
+loads ``lk_ready`` counts as past the port (section 13.4).
+
 The 128 lookup slots form two halves of 64, and successive lookups take
 their slots from the two halves in turn, each the lowest free slot of its
 half (slot[6] is the half). Admission therefore stops when one
@@ -445,11 +449,19 @@ Table access between a ``BIST`` write and state done (section 9)    ``ERROR[3]``
 Frame arrives while either reset holds the crossing (section 10)    none
 =================================================================== ===================
 
+Room is checked at the header, for the number of words that the header
+requires. A frame with a good header and too little room sets ``ERROR[4]``
+alone. A frame that has the room and runs longer than its header requires
+sets ``ERROR[2]`` alone, and a bad header sets ``ERROR[2]`` alone whatever
+the room.
+
 7.5 Execution
 -------------
 
 A taken frame crosses to the core domain whole, through a 16-word FIFO that
-publishes a frame only after its last word. The core side executes accesses
+publishes a frame only after its last word. Its words leave the FIFO as the
+configuration engine takes them, so an access being executed holds no room,
+and neither does a ``FENCE`` that waits. The core side executes accesses
 one at a time, in ring order. A table access is complete when the slice has
 written the word or returned the read data, and the next access starts only
 after that.
@@ -483,8 +495,12 @@ Root read           c + 5 + w           c + 13 + w
 Leaf read           c + 5 + w           c + 17 + w
 Register write      c + 2               none
 Register read                           c + 3
-``FENCE``                               c + 3 at the earliest
+``FENCE``                               c + 3, or L + 3 if later
 =================== =================== =========================
+
+For a ``FENCE``, L is the edge at which the last covered result leaves
+(see below). A response is committed at the edge listed when the response
+crossing has room for it, and otherwise later, once it has room.
 
 A node read on an idle slice therefore has its response header driven from
 ring edge r + 6, and from r + 7 when it waits the full 16 cycles, with every
@@ -573,16 +589,25 @@ follows:
 #. The state becomes draining at the edge w that executes the write.
    ``lk_ready`` is sampled low from edge w + 2, and every lookup accepted up
    to edge w + 1 completes normally.
-#. When ``lk_ready`` is low, no slot is allocated, the TCAM delay line is
-   empty and no table access is in progress, the condition is registered,
-   and at the next edge the state becomes running and all 49 controllers
-   start at once, in functional mode at full clock rate.
+#. When ``lk_ready`` is low, the intake holds no accepted lookup, no slot
+   is allocated, the TCAM delay line is empty and no table access is in
+   progress, the condition is registered
+   at edge d. Edge d is w + 2, or the second edge after the last result of
+   those lookups leaves if that is later. The other terms never hold it
+   back, because a key leaves the delay line before its result can leave
+   and table accesses are discarded from edge w. At edge d + 1 the state
+   becomes running and the tag SRAM's controller starts. The slices sample
+   the ``BIST_START`` header at edge d + 2 (section 12.1). Every controller
+   runs in functional mode at full clock rate.
 #. Each controller runs March C- over its SRAM: up(w0), up(r0,w1),
    up(r1,w0), down(r0,w1), down(r1,w0), up(r0), on all-zero and all-one
    words. That is 2,560 cycles for a 256-word SRAM and 1,280 for the tag
    SRAM.
-#. When every controller has finished the state becomes done and
-   ``lk_ready`` is released.
+#. When every controller has finished the state becomes done, at edge
+   d + 2568, and ``lk_ready`` is sampled high from edge d + 2570 unless a
+   condition of section 3.1 holds. The state stays running for at least 16
+   edges, so the done bits that an earlier run left in the slices, which
+   clear by edge d + 6 (section 12.1), are never taken.
 
 The march leaves every word zero. Every root way is then invalid, so every
 lookup misses in the trie until the tables are loaded again. Table accesses
@@ -656,11 +681,14 @@ than 100 ns the window ends within 6 ring cycles of the rise.
 Frames still in the request crossing are lost, and an access that the core
 side has begun (a ``FENCE`` included) is abandoned without a response. A
 table write so abandoned may or may not have been written. A response still
-in the response crossing is lost. A response frame already on ``rg_out`` is
-completed as a rule, but the RTL can cut it short (when its words straddle
-the wrap of the crossing's pointers), so the host discards a response frame
-with fewer words than its header requires. Forwarding of frames to other
-nodes continues throughout.
+in the response crossing is lost. A response frame already on ``rg_out`` can
+be cut short, because the reset returns the crossing's count of committed
+frames to zero in one step. This happens when the frames that the crossing
+passed before it, since it was last emptied, number a multiple of 32 (none
+included), and otherwise only when a synchronizer samples the count during
+that step. The host therefore discards a response frame with fewer words
+than its header requires. Forwarding of frames to other nodes continues
+throughout.
 
 10.2 Ring reset alone
 ---------------------
@@ -680,7 +708,9 @@ whose header is sampled less than 7 ring cycles after ``ring_rst_n`` rises
 may be discarded without error, and every later frame is taken. The 7 ring
 cycles are the RTL's worst case, with every synchronizer resolving a cycle
 late. An access whose words have all been read from the request crossing
-is completed, but its response is dropped. An access that is still reading
+is completed, but its response is dropped. A ``FENCE`` that waits for its
+lookups is abandoned without a response, so frames taken after the window
+execute with the timing of section 7.5. An access that is still reading
 its data words when the core side sees the reset (at most 4 core cycles
 after it takes the header) is abandoned and writes nothing. A frame still in
 the request crossing is lost.
@@ -710,8 +740,9 @@ TCAM result              Ignored up to edge h + 18             Paired as usual
 Frame for this node      May be discarded when its header is   May be discarded when its header is
                          sampled less than 13 ring cycles      sampled less than 7 ring cycles
                          after ``rst_n`` rises                 after ``ring_rst_n`` rises
-Frame for another node   Forwarded as usual                    Forwarded once the node has sampled
-                                                               an idle cycle
+Frame for another node   Forwarded as usual                    Forwarded when its first word is
+                                                               sampled at least 7 ring cycles after
+                                                               ``ring_rst_n`` rises
 ======================== ===================================== =====================================
 
 
@@ -785,14 +816,13 @@ Error event and ``ERROR`` read               The read shows events set before th
                                              core side takes it (section 7.5). Its response is committed only after the
                                              last covered result has left the port. Results of later lookups may leave
                                              before or after the response
-``FENCE`` and a reset                        A core reset abandons the fence without a response. After a ring reset the
-                                             fence completes and its response is dropped
+``FENCE`` and a reset                        Either reset, core or ring, abandons the fence, and no response is sent
 Core reset and traffic in flight             Lookups and results in flight are ended, TCAM results and credits are
                                              ignored, the crossings are emptied and an access begun is abandoned
                                              (section 10.1)
 Ring reset and traffic in flight             Lookups, registers and tables are untouched. Frames and responses in the
-                                             crossings are lost, and an access whose words have all been read
-                                             completes without a response (section 10.2)
+                                             crossings are lost, an access whose words have all been read completes
+                                             without a response, and a waiting ``FENCE`` is abandoned (section 10.2)
 Core reset and ring reset                    Free order and overlap. Each has its own effect, and frames for this node
                                              are taken once both windows have passed (section 10.3)
 Response insertion and forwarded frames      As in section 7.3. A response never splits a forwarded frame
@@ -814,7 +844,9 @@ slice before use, and every output comes from a register. The valid bits,
 ``res_credit`` and ``rst_n`` are registered on the ungated clock.
 ``disp_data`` and ``cfg_data`` are registered behind clock gates that their
 valid bits (``disp_valid``, ``cfg_valid``) enable in the cycle in which they
-arrive, so a sleeping slice loses nothing.
+arrive, so a sleeping slice loses nothing. The slice registers ``rst_n`` and
+holds its input registers in reset at the first edge at which ``rst_n`` is
+sampled high, so inputs are taken from the second such edge.
 
 ================== === ===== =====================================================================
 Port               Dir Bits  Function
@@ -841,7 +873,9 @@ Port               Dir Bits  Function
 
 The slice starts with 4 result credits and the spine with 4 dispatch credits
 for each slice. ``bist_done`` and ``bist_fail`` are static status bits, held
-until the next ``BIST_START`` or reset.
+until the next ``BIST_START`` or reset. Counted from the edge that samples
+the ``BIST_START`` header, both are sampled low at the fourth edge, and
+``bist_done`` is sampled high from edge 2,565.
 
 12.2 Request and result words
 -----------------------------
@@ -877,8 +911,13 @@ The spine sends one access at a time to one slice, as a burst of consecutive
 bits ignored), then the data words of a write. The slice answers a
 ``TABLE_WRITE`` (0x1) with one ``cfg_done`` pulse in the cycle after its SRAM
 write, and a ``TABLE_READ`` (0x2) with 1, 2 or 4 ``rsp_valid`` cycles
-carrying data word 0 first. ``BIST_START`` (0x6) is a header sent to all
-slices in the same cycle, and starts every march controller of the slice.
+carrying data word 0 first. ``cfg_done`` is sampled high 3 edges after the
+edge that samples the last data word of a write. The first ``rsp_valid`` is
+sampled 5 edges after the edge that samples the header of a read, and the
+other words follow on consecutive edges. Both are later by the cycles that
+the access waits for its SRAM, up to 16 (specification, section 5.5).
+``BIST_START`` (0x6) is a header sent to all slices in the same cycle, and
+starts every march controller of the slice.
 
 
 13 Credit loops

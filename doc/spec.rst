@@ -289,10 +289,17 @@ addressed to it, forwards the others with a fixed delay, and inserts its
 responses between frames through an 8-word forwarding FIFO. Taken frames
 cross to the core through a 16-word FIFO (``u_request_crossing``) that
 publishes a frame only after its last word, and responses cross back the
-same way (``u_response_crossing``). The configuration engine
-(``lpm_config_engine``) executes one access at a time in ring order. It
-holds the registers, and drives the configuration bus, which is broadcast
-along the spine with a separate valid bit for each slice.
+same way (``u_response_crossing``). Each crossing (``lpm_frame_fifo``)
+passes a Gray-coded count of committed frames to the reading clock through
+a two-flop synchronizer, and the count steps by at most one at each write
+clock edge. Every word is stored with a flag that marks the last word of its
+frame. The reader takes a frame once its count has arrived and ends it at
+the flag. The reader's word pointer returns to the writer in Gray code
+through a synchronizer of its own, and the writer counts its room from it.
+The configuration engine (``lpm_config_engine``) executes one access at a
+time in ring order. It holds the registers, and drives the configuration
+bus, which is broadcast along the spine with a separate valid bit for each
+slice.
 
 The time that the configuration engine spends on each access, from taking
 its header to being free for the next, is listed below as counted from the
@@ -315,10 +322,13 @@ Register read       4                                 101.25
 ``FENCE``           4 or more                         101.25
 =================== ================= =============== ==============================
 
-Every access except ``FENCE`` finishes before the next frame can arrive, so
-the request crossing holds at most the frame being executed and one more.
-A ``FENCE`` waits for the lookups before it, so the host sends nothing more
-to the node until its response has returned (integration notes, section 6).
+A frame's words leave the request crossing as the configuration engine
+takes them, so an access holds no room while it executes, and neither does
+a ``FENCE`` that waits. Every access except ``FENCE`` finishes before the
+next frame can arrive, so the crossing holds at most one frame. A ``FENCE``
+waits for the lookups accepted up to the edge that takes it, so the host
+sends nothing more to the node until its response has returned or a reset
+has abandoned the fence (integration notes, section 6).
 
 Every SRAM has its own March C- controller with 10 operations per word. A
 run takes 2,560 cycles (2.3 us) for the 256-word SRAMs, which all run at
@@ -801,7 +811,10 @@ Run            What it checks
                leaf write while the host keeps sending, and before a leaf write and a register read
                in the first ring cycle after it, either of which may be dropped. Lookups are
                unaffected, the cut write changes nothing, a write lands whole or not at all, and a
-               read 13 ring cycles after the reset is answered
+               read 13 ring cycles after the reset is answered. A ring reset while a ``FENCE``
+               waits for held results, followed by twelve register writes from 7 ring cycles after
+               it, all executed with no response to the fence. A leaf read response and a register
+               read response queued together in the response crossing, both whole
 ``errors``     TCAM result late, missing and extra, a walk past level 5, frames addressed to other
                nodes, bad frames of every kind in section 7.4 of the interface document, and table
                accesses during BIST discarded with ``ERROR[3]``
@@ -811,13 +824,15 @@ Run            What it checks
                in which every internal bit is the only match of some key
 ``ring``       Register reset values, reads of every memory, forwarding and hop counts of every kind
                of frame, a response inserted between forwarded frames, and a ``FENCE`` answered
-               after every earlier lookup, also while the result port is stalled
+               after every earlier lookup, also while the result port is stalled. Lookups to one
+               slice on consecutive edges up to the edge that takes a ``FENCE``, with results
+               returned one at a time, the response after the last of them
 ============== ========================================================================================
 
-All twelve runs pass on the RTL. Three cases are not covered yet: a freed
-leaf bucket reused after a ``FENCE`` while the result port is stalled, a
-ring reset while a frame is being forwarded, and an overflow of the
-forwarding FIFO.
+All twelve runs pass on the RTL. In every run on the RTL, assertions in
+the crossing FIFOs check that each Gray count that leaves its clock domain
+changes by at most one bit at an edge. No run resets the core while a
+``FENCE`` waits.
 
 Besides the testbench, the project's own scripts run a scan shift
 simulation through every chain of the final netlists (``make scan-sim``) and
