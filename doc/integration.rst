@@ -501,17 +501,19 @@ stand in ``signoff/pending``.
 ========================== ==============================================================================
 Item                       Figure
 ========================== ==============================================================================
-Leaf clock layers          The global route lays leaf clock nets mostly on M2 and M3; the ECO lifts
-                           only a net with a pin within 3 ps of the 60 ps slew limit at TT (top run
-                           35: one net, worst clock pin 59.3 ps)
+Leaf clock layers          The top's global route moves the clock nets' long M2 and M3 guides to M4
+                           and M5 before the detailed route (top run 37: worst clock pin 59.2 ps at
+                           TT). The slice's flow does not
 Clock structure            The trees are the tree builder's with delay buffers. The top's ``clk``
                            registers reach 769.5 to 929.2 ps at SS. 12 port registers were brought
                            into their window by threshold swaps of their clock buffers and gates,
                            and three stand within 5 ps of its edge
-Idle power                 31.0% of full load against 15% (slices 18.9%, top 50.8%, ``make
-                           power-final``)
-Quarter-load power         58.5% of full load against 40% (slices 53.7%, top 66.4%, ``make
-                           power-final``)
+Idle power                 23.2% of full load against 15% (slices 10.7%, top 39.2%, ``make
+                           power-final`` on slice run 35 and top run 37)
+Quarter-load power         51.0% of full load against 40% (slices 45.9%, top 57.5%, the same runs)
+Top hold                   Top run 37 misses hold by 12.3 ps at FF. The intake's data registers
+                           take ``lk_valid`` as their select, and its path leaves little room
+                           between setup at SS and hold at FF
 ``scan_en`` hold           The ring domain's scan enables have no hold check (section 7)
 Response frame cut         A core reset can cut short a response frame on ``rg_out`` (section 3). The
                            bench has no test of it

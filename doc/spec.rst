@@ -667,16 +667,15 @@ Quarter load    11.046       8.339        19.385       58.5%        40%
 =============== ============ ============ ============ ============ ============
 
 On the clock trees of section 7.4 and the intake of section 7.2, the same
-runs on slice run 34's final netlists and top run 36's netlist after its
-ECO stage's swaps (top run 36 has no final database, so its figure is an
-estimate, run record 21) give the figures below.
+runs on the final netlists of slice run 35 and top run 37 (``make
+power-final``, run record 22) give the figures below.
 
 =============== ============ ============ ============ ============ ============
 Run             Slices, mW   Top, mW      Block, mW    Share        Limit
 =============== ============ ============ ============ ============ ============
-Full load       15.523       11.950       27.472       100%         -
-Idle            1.665        4.635        6.300        22.9%        15%
-Quarter load    7.131        6.847        13.978       50.9%        40%
+Full load       15.523       12.118       27.641       100%         -
+Idle            1.665        4.755        6.420        23.2%        15%
+Quarter load    7.131        6.967        14.098       51.0%        40%
 =============== ============ ============ ============ ============ ============
 
 With the SRAM estimates above and the standard cells at 1.25 times full

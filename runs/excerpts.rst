@@ -249,7 +249,7 @@ them. Units are ps and fF.
     PASS  corners      11 of 11 items passed, 164 s
     PASS  equiv        6 of 6 items passed, 210 s
     FAIL  routing      5 of 6 items passed, 462 s
-            fail rules/Metal_Spacing/M3: 1 in /var/cache/pangolin/build/signoff/lpm_slice/routing/violations.txt: VSS and net2781 at 88.209 84.756 um
+            fail rules/Metal_Spacing/M3: 1 in build/signoff/lpm_slice/routing/violations.txt: VSS and net2781 at 88.209 84.756 um
     PASS  exceptions   3 of 3 items passed, 465 s
     PASS  constrained  19 of 19 items passed, 465 s
     FAIL  clocks       7 of 10 items passed, 465 s
@@ -582,3 +582,46 @@ The ECO stage's lines of top run 36, where it stopped::
     [INFO FLW-1025] last swaps: port register u_result_path.rs_data\[39\]$_SDFF_PP0_ at 50.2 ps from the mean
     report_clock_slew: 6151 clock pins, worst 89.4 ps at u_result_path.rs_data[39]$_SDFF_PP0_/CLK
     [ERROR DRT-1231] Pin u_result_path.stage2_data\[32\]$_DFF_P_/SE does not have access point
+
+
+18 Slice run 35 and top run 37
+==============================
+
+The sign-off lines of slice run 35 and top run 37 (run record 22)::
+
+    PASS  slack        36 of 36 items passed, 386 s
+    PASS  routing      6 of 6 items passed, 714 s
+    PASS  clocks       10 of 10 items passed, 1115 s
+    PASS  drc          3 of 3 items passed, 1445 s
+    PASS  mutants      2 of 2 items passed, 1672 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  equiv        6 of 6 items passed, 76 s
+    FAIL  electrical   11 of 13 items passed, 79 s
+      fail slew/func/SS: 2 pins over; worst place6262/A 0.3311 ns (at most 0.32), place6145/A 0.3208 ns (at most 0.32)
+      fail slew/shift/SS: 2 pins over; worst place6262/A 0.3311 ns (at most 0.32), place6145/A 0.3208 ns (at most 0.32)
+    FAIL  slack        32 of 36 items passed, 80 s
+      fail hold/func/TT: -0.004767 ns (at least 0), u_config.g_word[2].value[10]$_DFF_P_/QN to u_config.g_word[3].value[10]$_DFF_P_/SI; 5 of 13027 endpoints miss, by 0.01522 ns in all
+      fail hold/func/FF: -0.012281 ns (at least 0), g_port[7].u_port.result_data[28]$_DFF_P_/QN to g_result[7].u_queue.g_entry[2].data[22]$_DFF_P_/SI; 44 of 13027 endpoints miss, by 0.248 ns in all
+      fail hold/shift/TT: -0.004767 ns (at least 0), u_config.g_word[2].value[10]$_DFF_P_/QN to u_config.g_word[3].value[10]$_DFF_P_/SI; 5 of 18258 endpoints miss, by 0.01522 ns in all
+      fail hold/shift/FF: -0.012281 ns (at least 0), g_port[7].u_port.result_data[28]$_DFF_P_/QN to g_result[7].u_queue.g_entry[2].data[22]$_DFF_P_/SI; 44 of 18258 endpoints miss, by 0.248 ns in all
+    PASS  crossings    10 of 10 items passed, 114 s
+    FAIL  clocks       15 of 16 items passed, 474 s
+      fail port_skew/func/SS/clk: 0.047014 ns (at most 0.04445), g_port[7].u_port.disp_data[36]$_DFF_P_/CLK at 0.6453, mean 0.6924; 2 of 212 port registers over
+    PASS  gatesim      24 of 24 items passed, 681 s
+    FAIL  routing      5 of 6 items passed, 836 s
+      fail rules/Metal_Spacing/M3: 1 in build/signoff/pangolin_lpm/routing/violations.txt: VSS and net6777 at 412.497 120.936 um
+    PASS  drc          3 of 3 items passed, 2262 s
+    FAIL  record       21 of 23 items passed, 0 s
+      fail excepted_endpoints: 3916, recorded as 3751 (within 0.02)
+      fail power_mw: 107.91, recorded as 111.76 (within 2.24)
+    SIGNOFF FAIL pangolin_lpm (not signed off): 25 passed; failed: routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The tree stage's hold repair and the ECO stage of top run 37::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO FLW-0981] eco: after eco setup 8.2 ps, tns 0.0 ps, hold -20.4 ps
+    [INFO FLW-1020] last swaps: after setup 8.2 ps, hold -14.8 ps
+    [INFO FLW-1024] last swaps: 4 clock swaps, 14 port registers outside the window, worst 47.0 ps
+    report_clock_slew: 6212 clock pins, worst 59.2 ps at u_tcam_pair.g_stage[9].tag[5]$_DFF_P_/CLK

@@ -10,59 +10,59 @@ block is built as eight hardened slice partitions (`lpm_slice`, 24 walk
 contexts and six SRAMs each) in two rows, with the top logic (`pangolin_lpm`)
 and the tag SRAM in a spine between them: 49 SRAMs in all.
 
-![Routed block, top run 35 with slice run 33: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
+![Routed block, top run 35 with slice run 33, the last signed-off top: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
 The block is **not** signed off. The last commit whose `make signoff`
 passed at both levels is e97ac9b (slice run 33 and top run 35, run record
 20: **SIGNOFF PASS** at both levels, flat timing, scan shift, four-state
-reset, SLVT, gating and IR checks passed; the power ratios missed, idle
-31.0% and quarter load 58.5% of full load against 15% and 40%). Since
-then the clock trees were rearranged to cut the tree builder's padding,
-and the intake's data holds while no lookup arrives (run record 21).
-`make signoff` on a clean clone of the new flow (commit 1dfec5d, resumed
-at the top's ECO stage on commit 2937caa) built slice run 34, which passes
-sign-off with a mean clock insertion delay of 337 ps instead of 443 ps.
-Top run 36 stopped in its ECO stage: the clock net step's route stopped on
-a pin without access point (DRT-1231) of a neighbouring flop, and before
-that step 4 leaf clock pins exceed the 60 ps slew limit at TT (89.4 ps
-worst), so the top has no final database on the new flow. On slice run
-34 with top run 36 as it stood before that step, the power ratios are
-22.9% idle and 50.9% quarter load, still missed. Those misses stand in
-`signoff/pending`. The hand-off views of both levels build and
-read back for runs 33 and 35 (`make handoff`, record 20). CI runs the
-early checks from the slice's global placement (`.ci/run`, `make -j 6
-check`); a clean clone of commit 9267380 passed it with an empty HOME, with
-nothing else running, in 547 s (record 21).
+reset, SLVT, gating and IR checks passed; the power ratios missed). Since
+then the clock trees were rearranged to cut the tree builder's padding
+(record 21), and three faults of the RTL were mended (record 22): a
+`FENCE` now covers the lookup accepted at the edge that takes it, a ring
+reset ends a waiting `FENCE`, and the ring crossings pass a Gray count of
+committed frames that changes by one bit at a time. The top's global
+route also lifts the clock nets' guides to M4 and M5. `make signoff`'s
+steps on this RTL and flow, run by hand in the working checkout (record
+22), give slice run 35, which passes sign-off, and top run 37, which
+fails: hold -12.3 ps at FF (44 endpoints), two port registers 47.0 ps
+from the register mean (limit 44.45 ps), two data pins over the 320 ps
+slew limit and one M3 spacing marker. Its clock pins now stay under the
+60 ps slew limit (59.2 ps). Flat timing fails with the same hold, and the
+power ratios stay missed (23.2% idle and 51.0% quarter load). These misses
+stand in `signoff/pending`. The hand-off views build and read back for
+runs 33 and 35 (`make handoff`, record 20) and were not rebuilt. CI runs
+the early checks from the slice's global placement (`.ci/run`, `make -j 6
+check`).
 
 The table gives each target of the specification against the latest
-measured figure, with the run that gave it. Slice run 33 and top run 35
-are `make signoff` from a clean clone of commit e97ac9b (RTL of commit
-48dd202, record 20), the last runs that passed at both levels. Slice run 34
-is `make signoff` from a clean clone of commit 1dfec5d (record 21), whose
-top run 36 has no final database. Figures that rest on typical-only SRAM
-views or on a slice Liberty view are estimates.
+measured figure, with the run that gave it. Slice run 35 and top run 37
+are those of record 22 (RTL of commits b3ff1a7 and bd7e689; commit
+1704d99 adds assertions only). Slice run 33 and top run 35 are `make
+signoff` from a clean clone of commit e97ac9b (RTL of commit 48dd202,
+record 20), the last runs that passed at both levels. Figures that rest on
+typical-only SRAM views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 35 (RTL 48dd202) |
+| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 37 (RTL 1704d99) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 28 checks (the run repeated once its power figure was renewed in `runs/signoff.csv`) | slice run 34, `make signoff` of commit 1dfec5d, record 21 |
-| Setup and hold, top | met | met: setup +3.2 ps at SS, hold +3.7 ps at FF, both modes; port registers within 44.45 ps of the mean at every corner; SIGNOFF PASS, 29 checks. On the new flow, top run 36 stopped in its ECO stage (+6.8 ps setup and +2.4 ps hold by the stage's own extraction before the stop) | top run 35, `make signoff` of commit e97ac9b, record 20; top run 36, record 21 |
-| Clock pin slew, top, typical corner | 60 ps | 59.3 ps worst (a TCAM pairing leaf); the reset synchronizer's pin 51.4 ps, 64.2 ps before the ECO's clock net step. Top run 36: 89.4 ps before its clock net step, which stopped, so missed on the new flow | top run 35, sign-off `clocks` and `report_clock_slew.tcl`, records 19 and 20; top run 36, record 21 |
-| Flat timing across the hierarchy | met | met: setup +2.7 ps at SS and hold +2.2 ps at FF in `func`, +239.3 ps and +2.2 ps in `shift`; +5.3 ps setup inside the slices | `make flat-timing` on top run 35 and slice run 33, record 20 |
-| SLVT share | 25% of instances a level | slice 20.21% of 22,401 logic cells; top 0% of 31,683 (LVT and RVT only) | `make slvt-check` on slice run 33 and top run 35 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 96.04% (5,692 of 5,927) | `make gating-check` on slice run 33 and top run 35 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks | slice run 35, record 22 (the same figures as slice run 34, record 21) |
+| Setup and hold, top | met | **missed** in top run 37: setup +3.7 ps at SS, hold -12.3 ps at FF and -4.8 ps at TT (44 endpoints at FF); two port registers 47.0 ps from the mean against 44.45 ps; SIGNOFF FAIL (slack, clocks, electrical, routing, record). Met in top run 35: setup +3.2 ps, hold +3.7 ps, SIGNOFF PASS, 29 checks | top run 37, record 22; top run 35, `make signoff` of commit e97ac9b, record 20 |
+| Clock pin slew, top, typical corner | 60 ps | 59.2 ps worst (a TCAM pairing leaf), with no net lifted by the ECO's clock net step | top run 37, sign-off `clocks` and `report_clock_slew.tcl`, record 22 |
+| Flat timing across the hierarchy | met | **missed**: hold -11.6 ps at FF in `func` and -12.3 ps in `shift`, -1.8 ps across the slice boundary; setup +3.7 ps at SS. Met on top run 35 with slice run 33 | `make flat-timing` on top run 37 and slice run 35, record 22; record 20 |
+| SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 31,509 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 37 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.61% (5,724 of 5,987) | `make gating-check` on slice run 35 and top run 37 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 22.9%, missed (slices 10.7%, top 38.8%); 31.0% on the last signed-off runs | `power-ratios` on slice run 34's final netlists and top run 36's after its ECO swaps (an estimate, record 21); `make power-final` on top run 35 and slice run 33, record 20 |
-| Quarter-load standard-cell power | 40% of full load | 50.9%, missed (slices 45.9%, top 57.3%); 58.5% on the last signed-off runs | the same netlists, records 21 and 20 |
-| Static IR drop at 1.25 times full load | 3% per rail | 2.036% VDD, 1.438% VSS summed over both levels; the slice's part 0.419% and 0.333% | `make ir-maps` on top run 35 and slice run 33, record 20 |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level); each `bist` run lists the 49 SRAMs by instance six times, all pass (`BIST summary: 49 SRAMs, 0 failed`, six times in the `bist.ones` run of top run 35) | slice run 33 and top run 35, sign-off, record 20 |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 306 to 386 flops, 27,073 bits compared, none wrong | `make scan-sim` on slice run 33 and top run 35 |
+| Idle standard-cell power | 15% of full load | 23.2%, missed (slices 10.7%, top 39.2%) | `make power-final` on slice run 35 and top run 37, record 22 |
+| Quarter-load standard-cell power | 40% of full load | 51.0%, missed (slices 45.9%, top 57.5%) | the same netlists, record 22 |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.840% VDD, 1.101% VSS summed over both levels; the slice's part 0.456% and 0.260% | `make ir-maps` on top run 37 and slice run 35, record 22 (the maps in `runs/` are of record 20) |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 37, sign-off, record 22 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 316 to 388 flops, 27,205 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 37 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
-| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 33, top run 35 |
-| Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,401 logic cells placed | slice run 33 |
-| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 24,854 synthesized cells (RTL 48dd202); 31,683 logic cells placed and routed | top run 35, sign-off `size` and `make slvt-check` |
+| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 37 |
+| Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,284 logic cells placed | slice run 35 |
+| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,150 synthesized cells (RTL 1704d99); 31,509 cells placed and routed | top run 37, sign-off `size` and `make slvt-check` |
 
 The bench runs twelve tests on the RTL. In the CI run of commit 224bbd8,
 the bench, coverage and mutant checks passed at both levels; the whole
@@ -74,7 +74,7 @@ the slice and their mutant catches in record 14.
 The RTL is frozen from commit 925163f on, with the outlines of the
 specification (section 8.3): slice 117.234 x 108.000 um (12,661.3 um2),
 top 498.258 x 255.690 um (127,399.6 um2). Later RTL changes need a reason
-from a report, a review or a failing test, and CI runs coverage. Five
+from a report, a review or a failing test, and CI runs coverage. Seven
 changes since. Two are in assertions: commit a91f270 arms the assertions
 after eight reset cycles (record 09), and commit a50d404 makes the SRAM
 and register-file wrappers' assertions wait for the controller's reset,
@@ -87,6 +87,11 @@ the `ring_reset` run found the tail of a cut frame forwarded as a new
 frame. Commit 1dfec5d lets `lk_valid` select the intake's data at the
 register's input, because the power breakdown of record 21 found the hash
 and the request queues' inputs switching at idle with random `lk_data`.
+Commit 7c1c314 mends three faults found at the top's ports and in review
+of the crossings (record 22): the slot pool's fence snapshot, the
+configuration engine's fence wait at a ring reset, and the crossing
+FIFOs' commit pointer, which now crosses as a Gray count of frames.
+Commit 1704d99 adds the crossings' Gray step assertions.
 
 ## Known weaknesses
 
@@ -118,10 +123,10 @@ and the request queues' inputs switching at idle with random `lk_data`.
   (`eco_last_swaps.tcl`, record 18), not at their cause. Three port
   registers stay within 5 ps of the edge of their clock window.
 * The global router binds only non-leaf clock nets to the clock layers
-  (M4 and up), so the leaf clock nets run mostly on M2 and M3 (10.5 of
-  14.8 mm in top run 33). The ECO step `eco_clock_nets.tcl` lifts only a
-  leaf net that drives a pin within 3 ps of the slew limit at TT (one net
-  in top run 34); the first route still lays them low (record 19).
+  (M4 and up). The top's global route stage therefore moves every clock
+  net's long M2 and M3 guides two layers up before the detailed route
+  (record 22), which the slice's flow does not do. The ECO's clock net
+  step stays for nets that still end low; it lifted none in top run 37.
 * `pin_guides.tcl` (straight guides for the edge pin nets) and M8 in the
   global router's range are workarounds whose cause was not found.
 * An ECO route on the routed top now routes only the nets that it changed
@@ -134,22 +139,28 @@ and the request queues' inputs switching at idle with random `lk_data`.
   route on a pin without access point (DRT-1231) of a neighbouring net
   that the stage did not change, and the cause was not found (record 20),
   so the top's flow still has no buffer stage in `top-final`.
-* The power ratios miss their limits: idle 22.9% and quarter load 50.9% on
-  slice run 34 and top run 36 before its clock net step (record 21), 31.0%
-  and 58.5% on the last signed-off runs. At idle the top's clock tree
-  draws most of the power, in delay buffers that pad the top's registers
-  to the slices and in the leaf buffers of its free registers. Smaller
-  tree cells cut the slices' idle power by half at the tree stage but
-  added insertion delay and hold buffers, and were not taken.
+* The power ratios miss their limits: idle 23.2% and quarter load 51.0%
+  on slice run 35 and top run 37 (record 22), 31.0% and 58.5% on the last
+  signed-off runs. At idle the top's clock tree draws most of the power,
+  in delay buffers that pad the top's registers to the slices and in the
+  leaf buffers of its free registers. Smaller tree cells cut the slices'
+  idle power by half at the tree stage but added insertion delay and hold
+  buffers, and were not taken (record 21).
 * Hold on the ring domain's scan enables is not timed in the shift mode
   (the core domain's is, and is met in top run 28).
-* A core reset while a response frame is on `rg_out` can cut the frame
-  short, because the core end of the response crossing is reset at once
-  and the ring side stops sending when the crossing's data flag drops at
-  the pointer wrap. A simulation of the crossing FIFO alone sent 2 of 5
-  words; the whole block was not simulated for it, and the bench has no
-  test of it. The interface (section 10.1) tells the host to discard a
-  response frame shorter than its header requires.
+* A core reset returns the response crossing's commit count to zero in
+  one step. A response frame on `rg_out` is then cut when the frames that
+  the crossing passed since it was last emptied number a multiple of 32
+  (interface, section 10.1), and the bench has no test of it. The same
+  step also relies on the ring half seeing the hold request, which leaves
+  one core cycle earlier, before the new count; the constraints bound
+  each of the two paths only to one core period (design review, row 30).
+* No bench run resets the core while a `FENCE` waits. The `ring` run
+  checks the fence against the earlier of its two possible take edges,
+  since the bench cannot see which one the core used.
+* The crossing FIFOs' Gray checks are RTL assertions, because sign-off's
+  design check allows no bind from the bench. They run in every bench run
+  on the RTL and in none on the netlists.
 * The bench keeps `rg_out_data` in 2-state variables, so in gate
   simulation an unknown bit on the ring output reads as 0, a BIST fail bit
   included.
@@ -181,12 +192,17 @@ and the request queues' inputs switching at idle with random `lk_data`.
 * The port register alignment and the leaf split of record 16 patch the
   top's clock tree after it is built. The top's tree is not designed from
   the data flow.
-* The ECO stage's clock net step stopped on DRT-0218 in top run 36: the
-  last threshold swaps had given cells masters without stored access
-  points. Commit 2937caa computes access points before the step's route.
-  Run again, the step then stopped in its third pass on DRT-1231 at the
-  scan enable pin of a neighbouring flop, as the hold buffer stage's trial
-  did on top run 35; the cause was not found (record 21).
+* Since commit 1dfec5d `lk_valid` selects the intake's 64 data bits at
+  their registers. With 400 ps of input delay and none at the minimum, the
+  path from `lk_valid` has 55.7 ps of setup slack at SS after the tree of
+  top run 37 while its hold needs about 100 ps more delay at FF, and the
+  tree stage's hold repair stopped there (RSZ-0064, -64.2 ps at
+  `u_intake.input_data[49]`). Top run 37 ends 11.6 ps short at that
+  register (record 22).
+* ECO routes on the routed top stopped on DRT-1231 at a pin of a
+  neighbouring net, in the hold buffer stage's trial on top run 35 and in
+  the clock net step of top run 36. The cause was not found, so the last
+  hold misses of top run 37 were not mended by buffers (record 22).
 
 ## Layout
 
