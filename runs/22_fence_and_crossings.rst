@@ -261,3 +261,10 @@ ECO netlist; these are on the final netlists.
 * The core reset's order of hold request and commit count (design review,
   row 30) is open, and no run resets the core while a ``FENCE`` waits.
 * The hand-off views were not rebuilt for these runs.
+
+9 CI
+====
+
+``.ci/run`` passed on a clean clone of commit a29a030 with an empty HOME,
+with nothing else running, in 624 s. It runs ``make check``, the test
+command that the README names.

@@ -32,7 +32,8 @@ power ratios stay missed (23.2% idle and 51.0% quarter load). These misses
 stand in `signoff/pending`. The hand-off views build and read back for
 runs 33 and 35 (`make handoff`, record 20) and were not rebuilt. CI runs
 the early checks from the slice's global placement (`.ci/run`, `make -j 6
-check`).
+check`); a clean clone of commit a29a030 passed it with an empty HOME,
+with nothing else running, in 624 s (record 22).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 35 and top run 37
