@@ -57,7 +57,7 @@ typical-only SRAM views or on a slice Liberty view are estimates.
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
 | Idle standard-cell power | 15% of full load | 23.2%, missed (slices 10.7%, top 39.2%) | `make power-final` on slice run 35 and top run 37, record 22 |
 | Quarter-load standard-cell power | 40% of full load | 51.0%, missed (slices 45.9%, top 57.5%) | the same netlists, record 22 |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.840% VDD, 1.101% VSS summed over both levels; the slice's part 0.456% and 0.260% | `make ir-maps` on top run 37 and slice run 35, record 22 (the maps in `runs/` are of record 20) |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.840% VDD, 1.101% VSS summed over both levels; the slice's part 0.456% and 0.260% | `make ir-maps` on top run 37 and slice run 35, record 22 (the maps in `runs/` are of slice run 32 and top run 33) |
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 37, sign-off, record 22 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 316 to 388 flops, 27,205 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 37 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
