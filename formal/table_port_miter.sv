@@ -162,9 +162,11 @@ module table_port_miter
     .core_reset            (core_reset),
     .core_reset_request    (core_reset_request),
     .core_crossing_reset   (),
+    .core_crossing_clear   (),
     .ring_reset            (),
     .ring_crossing_reset   (),
-    .ring_crossing_request ()
+    .ring_crossing_request (),
+    .ring_crossing_clear   ()
   );
 
   assign slice_rst_n = !core_reset;

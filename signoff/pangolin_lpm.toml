@@ -149,8 +149,8 @@ reason = "Gray-coded FIFO read pointers and frame commit counts, each stepping b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset.crossing_hold", "u_reset.ring_crossing_reset"]
-reason = "level handshake that releases the crossing FIFOs after both domains have seen a reset"
+from   = ["u_reset.crossing_hold", "u_reset.ring_crossing_ack"]
+reason = "level handshake: the core's hold request and the ring half's acknowledgement, which together order the emptying of the crossing FIFOs after both domains have seen a reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -9,6 +9,7 @@ module lpm_frame_fifo #(
   input  logic                     scan_en,
 
   input  logic                     write_clk,
+  input  logic                     write_hold,
   input  logic                     write_reset,
   input  logic                     write_valid,
   input  logic [WIDTH-1:0]         write_data,
@@ -17,6 +18,7 @@ module lpm_frame_fifo #(
   output logic [$clog2(DEPTH):0]   write_space,
 
   input  logic                     read_clk,
+  input  logic                     read_hold,
   input  logic                     read_reset,
   output logic                     read_valid,
   output logic [WIDTH-1:0]         read_data,
@@ -41,6 +43,10 @@ module lpm_frame_fifo #(
     return result;
   endfunction
 
+  function automatic pointer_t next_gray(input pointer_t value);
+    return binary_to_gray(gray_to_binary(value) + POINTER_BITS'(1));
+  endfunction
+
   // Read pointers
   pointer_t read_pointer;
   pointer_t read_gray;
@@ -57,6 +63,10 @@ module lpm_frame_fifo #(
   // committed frames. A commit can publish several words at once, so what
   // crosses is a Gray count of committed frames, which steps by one per
   // commit. Each word carries a flag that marks the last word of its frame.
+  //
+  // A hold stops each half's outputs, and a reset empties the half. A reset
+  // moves its half's count to zero in one step, so it must come only while
+  // the other half is held, and end before that hold does.
 
   pointer_t write_pointer;
   pointer_t commit_pointer;
@@ -84,7 +94,7 @@ module lpm_frame_fifo #(
   assign read_pointer_synced = gray_to_binary(read_gray_synced);
   assign used_words          = write_pointer - read_pointer_synced;
   assign full                = used_words[INDEX_BITS];
-  assign write_space         = write_reset ? '0 : POINTER_BITS'(DEPTH) - used_words;
+  assign write_space         = write_hold ? '0 : POINTER_BITS'(DEPTH) - used_words;
   assign write_accept        = write_valid && !full && !write_abort;
   assign next_write_pointer  = write_pointer + POINTER_BITS'(write_accept);
   assign last_entry          = next_write_pointer[INDEX_BITS-1:0] - INDEX_BITS'(1);
@@ -186,7 +196,7 @@ module lpm_frame_fifo #(
     .q   (commit_gray_synced)
   );
 
-  assign read_valid        = !read_reset && (commit_gray_synced != frames_read_gray);
+  assign read_valid        = !read_hold && (commit_gray_synced != frames_read_gray);
   assign read_data         = entries[read_pointer[INDEX_BITS-1:0]];
   assign read_last         = entry_last[read_pointer[INDEX_BITS-1:0]];
   assign next_read_pointer = read_pointer + POINTER_BITS'(read_pop && read_valid);
@@ -210,45 +220,41 @@ module lpm_frame_fifo #(
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Each Gray count that leaves its domain changes by at most one bit at an
-  // edge. The edge after a reset is left out, because a reset moves the
-  // count to zero in one step.
+  // Each Gray count that leaves its domain either holds or takes its next
+  // value at an edge, unless the half that reads it is held. The edge of a
+  // reset counts too.
 
   logic     write_checking;
-  logic     write_reset_before;
   pointer_t commit_gray_before;
   logic     read_checking;
-  logic     read_reset_before;
   pointer_t read_gray_before;
 
   lpm_check_enable u_write_check_enable (
     .clk      (write_clk),
-    .reset    (write_reset),
+    .reset    (write_hold),
     .checking (write_checking)
   );
 
   lpm_check_enable u_read_check_enable (
     .clk      (read_clk),
-    .reset    (read_reset),
+    .reset    (read_hold),
     .checking (read_checking)
   );
 
   always_ff @(posedge write_clk) begin
-    write_reset_before <= write_reset;
     commit_gray_before <= commit_gray;
   end
 
   always_ff @(posedge read_clk) begin
-    read_reset_before <= read_reset;
-    read_gray_before  <= read_gray;
+    read_gray_before <= read_gray;
   end
 
-  assert property (@(posedge write_clk) disable iff (write_reset || write_reset_before || !write_checking)
-                   $onehot0(commit_gray ^ commit_gray_before))
-    else $error("commit count changed by more than one bit");
+  assert property (@(posedge write_clk) disable iff (!write_checking)
+                   read_hold || commit_gray == commit_gray_before || commit_gray == next_gray(commit_gray_before))
+    else $error("commit count stepped out of order while its reader was not held");
 
-  assert property (@(posedge read_clk) disable iff (read_reset || read_reset_before || !read_checking)
-                   $onehot0(read_gray ^ read_gray_before))
-    else $error("read pointer changed by more than one bit");
+  assert property (@(posedge read_clk) disable iff (!read_checking)
+                   write_hold || read_gray == read_gray_before || read_gray == next_gray(read_gray_before))
+    else $error("read pointer stepped out of order while its writer was not held");
 
 endmodule

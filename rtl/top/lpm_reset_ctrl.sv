@@ -11,9 +11,11 @@ module lpm_reset_ctrl (
   output logic core_reset,
   output logic core_reset_request,
   output logic core_crossing_reset,
+  output logic core_crossing_clear,
   output logic ring_reset,
   output logic ring_crossing_reset,
-  output logic ring_crossing_request
+  output logic ring_crossing_request,
+  output logic ring_crossing_clear
 );
 
   localparam logic [4:0] STRETCH_CYCLES = 5'd16;
@@ -44,7 +46,7 @@ module lpm_reset_ctrl (
 
   lpm_sync u_hold_to_core (
     .clk (clk),
-    .d   (ring_crossing_reset),
+    .d   (ring_crossing_ack),
     .q   (ring_hold_core)
   );
 
@@ -67,8 +69,10 @@ module lpm_reset_ctrl (
   end
 
   // Crossing handshake, core half
-  // The core half holds its FIFO ends in reset from either reset until the
-  // ring half has raised and dropped its own hold, so both ends restart empty.
+  // The core half holds its FIFO ends from either reset until the ring half
+  // has acknowledged the hold and dropped it again. Its ends are emptied only
+  // after the acknowledgement, while the ring half is held, because emptying
+  // moves the Gray counts that the ring half reads to zero in one step.
   assign reset_seen = core_reset || !ring_rst_core_n;
 
   always_ff @(posedge clk) begin
@@ -84,12 +88,14 @@ module lpm_reset_ctrl (
   end
 
   assign core_crossing_reset = crossing_hold || crossing_release;
+  assign core_crossing_clear = crossing_release;
 
   // ==========================================================================
   // Ring domain
   // ==========================================================================
 
   logic ring_rst_sync_n;
+  logic ring_crossing_ack;
 
   lpm_sync u_ring_sync (
     .clk (ring_clk),
@@ -109,7 +115,10 @@ module lpm_reset_ctrl (
 
   // Crossing handshake, ring half
   // A core request is taken only between response frames, so a core reset
-  // never cuts a response that is already on the ring.
+  // never cuts a response that is already on the ring. The ring ends are
+  // emptied only while the core's request is seen. The acknowledgement
+  // waits for the end of a ring reset and then stays up until the ring half
+  // drops its hold, so the core half is held throughout.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_sync_n) begin
       ring_crossing_reset <= 1'b1;
@@ -117,6 +126,16 @@ module lpm_reset_ctrl (
       ring_crossing_reset <= 1'b0;
     end else if (!ring_response_active) begin
       ring_crossing_reset <= 1'b1;
+    end
+  end
+
+  assign ring_crossing_clear = ring_crossing_reset && ring_crossing_request;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_sync_n) begin
+      ring_crossing_ack <= 1'b0;
+    end else begin
+      ring_crossing_ack <= ring_crossing_reset && (ring_crossing_ack || ring_crossing_request);
     end
   end
 

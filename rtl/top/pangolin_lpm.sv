@@ -43,9 +43,11 @@ module pangolin_lpm
   logic core_reset;
   logic core_reset_request;
   logic core_crossing_reset;
+  logic core_crossing_clear;
   logic ring_reset;
   logic ring_crossing_reset;
   logic ring_crossing_request;
+  logic ring_crossing_clear;
   logic ring_response_active;
   logic slice_rst_n;
 
@@ -58,9 +60,11 @@ module pangolin_lpm
     .core_reset            (core_reset),
     .core_reset_request    (core_reset_request),
     .core_crossing_reset   (core_crossing_reset),
+    .core_crossing_clear   (core_crossing_clear),
     .ring_reset            (ring_reset),
     .ring_crossing_reset   (ring_crossing_reset),
-    .ring_crossing_request (ring_crossing_request)
+    .ring_crossing_request (ring_crossing_request),
+    .ring_crossing_clear   (ring_crossing_clear)
   );
 
   assign slice_rst_n = !core_reset;
@@ -525,14 +529,16 @@ module pangolin_lpm
   ) u_request_crossing (
     .scan_en      (scan_en),
     .write_clk    (ring_clk),
-    .write_reset  (ring_crossing_reset),
+    .write_hold   (ring_crossing_reset),
+    .write_reset  (ring_crossing_clear),
     .write_valid  (take_valid),
     .write_data   (take_data),
     .write_commit (take_commit),
     .write_abort  (take_abort),
     .write_space  (take_space),
     .read_clk     (clk),
-    .read_reset   (core_crossing_reset),
+    .read_hold    (core_crossing_reset),
+    .read_reset   (core_crossing_clear),
     .read_valid   (request_ready),
     .read_data    (request_word),
     .read_pop     (request_pop)
@@ -544,14 +550,16 @@ module pangolin_lpm
   ) u_response_crossing (
     .scan_en      (scan_en),
     .write_clk    (clk),
-    .write_reset  (core_crossing_reset),
+    .write_hold   (core_crossing_reset),
+    .write_reset  (core_crossing_clear),
     .write_valid  (response_write),
     .write_data   (response_word),
     .write_commit (response_commit),
     .write_abort  (1'b0),
     .write_space  (response_space),
     .read_clk     (ring_clk),
-    .read_reset   (ring_crossing_reset),
+    .read_hold    (ring_crossing_reset),
+    .read_reset   (ring_crossing_clear),
     .read_valid   (response_ready),
     .read_data    (response_out),
     .read_pop     (response_pop)
