@@ -27,6 +27,7 @@ module lpm_reset_ctrl (
   logic       rst_sync_n;
   logic       ring_rst_core_n;
   logic       ring_hold_core;
+  logic       ring_crossing_ack;
   logic [4:0] stretch_count;
   logic       reset_seen;
   logic       crossing_hold;
@@ -95,7 +96,6 @@ module lpm_reset_ctrl (
   // ==========================================================================
 
   logic ring_rst_sync_n;
-  logic ring_crossing_ack;
 
   lpm_sync u_ring_sync (
     .clk (ring_clk),
