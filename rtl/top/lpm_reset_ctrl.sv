@@ -19,6 +19,8 @@ module lpm_reset_ctrl (
 );
 
   localparam logic [4:0] STRETCH_CYCLES = 5'd16;
+  localparam logic [3:0] CLEAR_CYCLES   = 4'd15;
+  localparam logic [5:0] WAIT_CYCLES    = 6'd63;
 
   // ==========================================================================
   // Core domain
@@ -30,8 +32,12 @@ module lpm_reset_ctrl (
   logic       ring_crossing_ack;
   logic [4:0] stretch_count;
   logic       reset_seen;
+  logic       crossing_wait;
   logic       crossing_hold;
   logic       crossing_release;
+  logic [3:0] clear_count;
+  logic [5:0] wait_count;
+  logic       reset_pending;
 
   lpm_sync u_core_sync (
     .clk (clk),
@@ -70,25 +76,66 @@ module lpm_reset_ctrl (
   end
 
   // Crossing handshake, core half
-  // The core half holds its FIFO ends from either reset until the ring half
-  // has acknowledged the hold and dropped it again. Its ends are emptied only
-  // after the acknowledgement, while the ring half is held, because emptying
-  // moves the Gray counts that the ring half reads to zero in one step.
+  // After either reset the core half holds its FIFO ends and raises a hold
+  // request (crossing_hold) once the ring half's acknowledgement is low.
+  // When the ring half acknowledges, the core ends are emptied
+  // (crossing_release) with the request kept up for 16 more cycles, so that
+  // the zeroed Gray counts reach the ring half's synchronizers well before
+  // it can drop its hold. The core half stays held until the
+  // acknowledgement falls, and a ring reset seen while emptying runs the
+  // handshake again.
+  //
+  // The core's own reset puts the handshake back to its wait from any
+  // state, with the request low for 64 cycles before the acknowledgement is
+  // read. That is longer than the ring half takes to see the request fall
+  // and drop its acknowledgement, so an acknowledgement of an earlier
+  // request is never taken for the next one.
   assign reset_seen = core_reset || !ring_rst_core_n;
 
   always_ff @(posedge clk) begin
-    if (reset_seen) begin
-      crossing_hold    <= 1'b1;
-      crossing_release <= 1'b0;
-    end else if (crossing_hold && ring_hold_core) begin
+    if (!rst_sync_n) begin
+      crossing_wait    <= 1'b1;
       crossing_hold    <= 1'b0;
-      crossing_release <= 1'b1;
-    end else if (crossing_release && !ring_hold_core) begin
       crossing_release <= 1'b0;
+      wait_count       <= WAIT_CYCLES;
+    end else if (crossing_wait) begin
+      if (wait_count != '0) begin
+        wait_count <= wait_count - 6'd1;
+      end else if (!ring_hold_core) begin
+        crossing_wait <= 1'b0;
+        crossing_hold <= 1'b1;
+      end
+    end else if (crossing_hold && !crossing_release) begin
+      if (ring_hold_core) begin
+        crossing_release <= 1'b1;
+        clear_count      <= CLEAR_CYCLES;
+      end
+    end else if (crossing_hold) begin
+      if (clear_count == '0) begin
+        crossing_hold <= 1'b0;
+      end else begin
+        clear_count <= clear_count - 4'd1;
+      end
+    end else if (crossing_release) begin
+      if (!ring_hold_core) begin
+        crossing_release <= 1'b0;
+        crossing_hold    <= reset_pending || reset_seen;
+      end
+    end else if (reset_seen) begin
+      crossing_wait <= 1'b1;
+      wait_count    <= '0;
     end
   end
 
-  assign core_crossing_reset = crossing_hold || crossing_release;
+  always_ff @(posedge clk) begin
+    if (crossing_release) begin
+      reset_pending <= reset_pending || reset_seen;
+    end else begin
+      reset_pending <= 1'b0;
+    end
+  end
+
+  assign core_crossing_reset = crossing_wait || crossing_hold || crossing_release;
   assign core_crossing_clear = crossing_release;
 
   // ==========================================================================
@@ -116,9 +163,9 @@ module lpm_reset_ctrl (
   // Crossing handshake, ring half
   // A core request is taken only between response frames, so a core reset
   // never cuts a response that is already on the ring. The ring ends are
-  // emptied only while the core's request is seen. The acknowledgement
-  // waits for the end of a ring reset and then stays up until the ring half
-  // drops its hold, so the core half is held throughout.
+  // emptied while the request is seen, and the acknowledgement follows the
+  // request only, not the ring reset, so that it always answers the core's
+  // current request.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_sync_n) begin
       ring_crossing_reset <= 1'b1;
@@ -132,11 +179,7 @@ module lpm_reset_ctrl (
   assign ring_crossing_clear = ring_crossing_reset && ring_crossing_request;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_sync_n) begin
-      ring_crossing_ack <= 1'b0;
-    end else begin
-      ring_crossing_ack <= ring_crossing_reset && (ring_crossing_ack || ring_crossing_request);
-    end
+    ring_crossing_ack <= ring_crossing_request && (ring_crossing_ack || ring_crossing_reset);
   end
 
 endmodule
