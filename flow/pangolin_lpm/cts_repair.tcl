@@ -78,5 +78,16 @@ estimate_parasitics -placement
 # Setup and hold
 repair_timing_helper
 
+# Hold at single load pins
+# repair_timing left 189 endpoints under the margin in top run 37 (scan
+# inputs 18.5 ps short at the fast corner, the tag SRAM's write data),
+# where a driver's other loads had too little setup slack for a buffer.
+# Two passes, since an endpoint gets at most four buffers in each.
+source [file join [file dirname [info script]] .. scripts hold_load_buffers.tcl]
+for {set pass 0} {$pass < 2} {incr pass} {
+  buffer_hold_loads $::env(HOLD_SLACK_MARGIN) 9 BUFx2_ASAP7_75t_R 20
+  estimate_parasitics -placement
+}
+
 # Legal placement and slack
 source [file join [file dirname [info script]] .. scripts cts_legalize.tcl]
