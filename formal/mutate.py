@@ -24,6 +24,10 @@ CHANGES = {
 
     # Forwarding FIFO cut to six words
     "fifo_depth_6": ("localparam int FIFO_DEPTH = 8;", "localparam int FIFO_DEPTH = 6;", None),
+
+    # Core crossing halves emptied from the hold request on
+    "clear_from_hold": ("assign core_crossing_clear = crossing_release;",
+                        "assign core_crossing_clear = crossing_hold || crossing_release;", None),
 }
 
 parser = argparse.ArgumentParser(prog="mutate.py")
