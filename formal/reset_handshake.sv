@@ -118,7 +118,7 @@ module reset_handshake #(
       assume (u_control.u_hold_to_core.stage1 == 1'b0 && u_control.u_hold_to_core.stage2 == 1'b0);
       assume (u_control.u_ring_sync.stage1 == 1'b0 && u_control.u_ring_sync.stage2 == 1'b0);
       assume (u_control.u_core_to_ring.stage1 == 1'b1 && u_control.u_core_to_ring.stage2 == 1'b1);
-      assume (core_reset && u_control.crossing_hold && !u_control.crossing_release && !u_control.crossing_wait);
+      assume (core_reset && u_control.crossing_hold && !u_control.crossing_release);
       assume (ring_reset && ring_crossing_reset && !u_control.ring_crossing_ack);
     end
   end
@@ -217,11 +217,26 @@ module reset_handshake #(
     end
   end
 
+  // Counts of the two halves that no longer belong together: one half was
+  // emptied while the other's counts may have moved, and the other has not
+  // been emptied since
+  logic counts_apart = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if ((core_tick && core_crossing_clear && ring_count_moved) ||
+        (ring_tick && ring_crossing_clear && core_count_moved)) begin
+      counts_apart <= 1'b1;
+    end else if (!core_count_moved && !ring_count_moved) begin
+      counts_apart <= 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Properties
   // ==========================================================================
   // A half must be held at every edge of its clock at which the second
-  // stage of its copy may still hold a count from before the last jump.
+  // stage of its copy may still hold a count from before the last jump, and
+  // both halves must be held while their counts are apart.
 
   always_comb begin
     if (ring_tick && !ring_copy_second) begin
@@ -229,6 +244,9 @@ module reset_handshake #(
     end
     if (core_tick && !core_copy_second) begin
       core_held_for_ring_jump: assert (core_crossing_reset);
+    end
+    if (counts_apart) begin
+      held_while_apart: assert (core_crossing_reset && ring_crossing_reset);
     end
   end
 

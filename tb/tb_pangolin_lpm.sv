@@ -242,6 +242,7 @@ module tb_pangolin_lpm;
   int         ring_reset_seen = 0;
   frame_t     rx_current = '0;
   frame_t     rx_frames [$];
+  longint     rx_count = 0;
   bit         tx_logging = 1'b0;
   bit         tx_last_valid = 1'b0;
   longint     tx_starts [$];
@@ -650,6 +651,7 @@ module tb_pangolin_lpm;
         rx_current.length++;
       end else if (rx_current.length > 0) begin
         rx_frames.push_back(rx_current);
+        rx_count++;
         rx_current = '0;
       end
     end
@@ -1757,9 +1759,13 @@ module tb_pangolin_lpm;
   // Core reset in mid-traffic, followed by a lookup and a ring access in the
   // first cycle after it. A frame that starts in the first ring cycle may be
   // dropped whole, and one that starts 8 ring cycles later must be taken.
+  // The ring is idle when the reset comes, so every frame on rg_out after it
+  // must answer one of the accesses that follow.
   task automatic core_reset_in_traffic(int length, bit clogged, table_write_t reset_items [$]);
     bit [31:0] value;
     bit        ok;
+    longint    frames;
+    int        asked;
     stream_start(every_slice, 1);
     cycles(400);
 
@@ -1769,10 +1775,15 @@ module tb_pangolin_lpm;
       credits_hold();
       cycles(200);
     end
+    ring_expect_nothing("before a core reset in traffic", 0);
+    frames        = rx_count;
     reset_request = length;
     wait (!rst_n);
     credits_release();
     wait (rst_n);
+    if (rx_count != frames || rx_current.length > 0)
+      fail($sformatf("ring frame%s started on rg_out during a core reset with no access sent",
+                     frame_text(rx_current.length > 0 ? rx_current : rx_frames[$])));
     reg_read_maybe(REG_HASH_KEY, 40, value, ok);
     if (ok && value != model.hash_key)
       fail($sformatf("HASH_KEY reads %h after a core reset, expected %h", value, model.hash_key));
@@ -1786,6 +1797,62 @@ module tb_pangolin_lpm;
     // Tables survive the reset, and no response appears that was not asked for
     table_check_many(reset_items);
     ring_expect_nothing("after core reset");
+    asked = reset_items.size() + 1 + (ok ? 1 : 0);
+    if (rx_count - frames != asked)
+      fail($sformatf("%0d ring frames on rg_out after a core reset, for %0d responses",
+                     rx_count - frames, asked));
+  endtask
+
+  // Core reset while a leaf response is on rg_out. A first core reset empties
+  // the response crossing, so the response is the first frame that it passes
+  // and the reset falls on a commit count of 1 with no frame yet read. No
+  // ring access is made between the two resets, because a response there
+  // would keep the reset from stepping the count back to the frames read.
+  // The second reset is a one-cycle pulse taken after the header has left,
+  // and the frame must still leave whole, with nothing behind it.
+  task automatic response_across_reset(int slice, int word);
+    bit [23:0] address = table_address(slice, MEMORY_LEAF, word);
+    bit [31:0] header  = {OP_TABLE_DATA, 4'h0, address};
+    frame_t    frame;
+    bit        seen;
+    bit        ok;
+    longint    deadline;
+
+    // Empty crossing
+    wait_quiet("before a core reset in a response");
+    ring_expect_nothing("before a core reset in a response", 0);
+    reset_request = 1;
+    wait (!rst_n);
+    wait (rst_n);
+    ring_idle(20);
+    ring_expect_nothing("core reset with the ring idle", 0);
+
+    // Reset pulse behind the header
+    ring_send(make_frame({OP_TABLE_READ, 4'h0, address}), 0);
+    seen     = 1'b0;
+    deadline = ring_cycle + RESPONSE_TIMEOUT;
+    while (!seen && ring_cycle < deadline) begin
+      @(negedge ring_clk);
+      seen = rg_out_valid === 1'b1 && rg_out_data == header;
+    end
+    if (!seen)
+      fail($sformatf("no response to TABLE_READ %h before a core reset", address));
+    reset_request = 1;
+    wait (!rst_n);
+    wait (rst_n);
+
+    ring_receive(header, RESPONSE_TIMEOUT, frame, ok);
+    if (!ok || frame.length != 1 + word_count(MEMORY_LEAF))
+      fail($sformatf("leaf response with a core reset after its header arrives as%s",
+                     frame_text(frame)));
+    else if (model.written[slice][MEMORY_LEAF][word] &&
+             {frame.words[4], frame.words[3], frame.words[2], frame.words[1]} !=
+             model.get(slice, MEMORY_LEAF, word))
+      fail($sformatf("leaf response with a core reset after its header returns%s",
+                     frame_text(frame)));
+    ring_expect_nothing("leaf response across a core reset", 30);
+    reg_expect(REG_HASH_KEY, model.hash_key, 32'hFFFF_FFFF, "HASH_KEY after a core reset in a response");
+    table_check(slice, MEMORY_LEAF, word);
   endtask
 
   task automatic test_core_reset();
@@ -1805,6 +1872,7 @@ module tb_pangolin_lpm;
     core_reset_in_traffic(1, 1'b0, items);
     core_reset_in_traffic(100, 1'b1, items);
     core_reset_in_traffic(1, 1'b1, items);
+    response_across_reset(2, image.writes[find_write(image, 2, MEMORY_LEAF, 0)].word);
     set_credit_delay(1, 5);
     credit_conservation("core reset");
   endtask
