@@ -167,6 +167,7 @@ module lpm_reset_ctrl (
     if (!ring_rst_sync_n) begin
       ring_crossing_reset <= 1'b1;
       ring_crossing_ack   <= ring_crossing_request && ring_crossing_reset;
+      ring_round_done     <= ring_round_done || (ring_crossing_ack && !ring_crossing_request);
     end else if (!ring_crossing_reset) begin
       ring_crossing_reset <= ring_crossing_request && !ring_response_active;
     end else if (ring_crossing_ack) begin
