@@ -113,7 +113,7 @@ SIGNOFF_OUT         := $(BUILD)/signoff
 SIGNOFF_STEPS       := $(BUILD)/signoff/steps
 SIGNOFF_SLICE_JOBS  ?= 3
 SIGNOFF_TOP_THREADS ?= 12
-OWN_CHECKS          := slice-clock-report top-clock-report scan-sim reset-sim \
+OWN_CHECKS          := slice-clock-report top-clock-report scan-sim reset-sim reset-windows \
                        slvt-check gating-check power-final ir-maps
 ALL_CHECKS          := $(OWN_CHECKS) flat-timing
 

@@ -356,12 +356,17 @@ input. The review reported the five cases below.
        half sees the hold request, an idle node reads stale words as a
        frame and sends it.
      - high
-     - None yet. The hold request leaves one core cycle before the count
-       changes, so in the RTL the ring half always sees the request first.
-       In silicon that order rests on the two paths' delays, which the
-       constraints bound only to one core period each. The integration
-       notes list it as open.
-     - None
+     - The crossings are emptied in rounds of a request and acknowledge
+       handshake. The ring half empties its ends while it sees the request,
+       the core half after the acknowledgement, and the request falls only
+       after that, so each half is emptied while the other is held
+       (specification, section 7.1). A response frame on ``rg_out`` is no
+       longer cut by a core reset.
+     - The formal proof of the reset handshake (Formal proofs of the ring
+       node, the table port and the reset handshake, section 4).
+       Assertions in both crossing FIFOs at every edge, those that empty a
+       half included, in every bench run (with the earlier handshake
+       ``core_reset`` and ``ring_reset`` fail on them)
    * - 31
      - The drain condition of interface section 9 left out the intake
        register, so a lookup accepted at edge w + 1 seemed to meet the
@@ -393,3 +398,81 @@ input. The review reported the five cases below.
        host must be told of both resets by the system's reset control.
      - Bench run ``ring_reset`` (a ring reset while a ``FENCE`` waits).
        No run resets the core while a ``FENCE`` waits
+
+
+6 Crossing reset handshake
+==========================
+
+The handshake that mends row 30 was reviewed with only the requirements,
+the specification (sections 6 and 7.1), the interface document (sections 7
+and 10) and the integration notes (sections 3 and 6) as input, and the RTL
+to check them against. The review worked each case in a small simulation of
+the reset controller, both crossing FIFOs and the ring node. Its findings
+on the first form of the handshake (a four-phase handshake whose ring
+acknowledgement a ring reset cleared, and whose core side a core reset sent
+back to a wait) are listed below with the form that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - A ring reset during the core's wait, with a response on ``rg_out``,
+       released the ring half without emptying it, and the rest of the cut
+       response left as a new frame.
+     - high
+     - The ring half is released only after a round, and not before its own
+       reset has ended.
+     - Formal proof (``held_while_apart``). The review's simulation of the
+       case sends no word after the cut
+   * - 36
+     - At power-up the ring half was released before any round had emptied
+       the crossing pointers, so random counts could send words.
+     - high
+     - The same release rule. The core's own reset raises the request from
+       any state.
+     - Bench runs from power-up. Four-state reset simulation on the final
+       netlist
+   * - 37
+     - A core reset after the ring half had emptied its ends and before the
+       core half had emptied its own left the counts apart, and earlier
+       responses were sent again.
+     - high
+     - A core reset never drops a request. The request falls only after
+       the core ends were emptied, and the ring half takes that fall as the
+       end of the round.
+     - Formal proof (``held_while_apart``, which the first form fails at step
+       301)
+   * - 38
+     - Rounds repeated after a ring reset left a discard window longer than
+       the 9 ring cycles stated.
+     - medium
+     - A ring reset no longer starts a second round. The windows were
+       counted again on the RTL (15 ring cycles after ``rst_n``, 10 after
+       ``ring_rst_n``, interface section 10).
+     - An Icarus sweep of the reset controller over reset lengths, release
+       order and clock phase, with and without late synchronizers. No bench
+       run sends a frame at the edge of a window
+   * - 39
+     - Responses waiting in the response crossing at a core reset could
+       still be sent, while the interface document said that they are lost.
+     - low
+     - Interface section 10.1 and the ``FENCE`` host rule say that such a
+       response can still be sent whole.
+     - The review's simulation of the case
+   * - 40
+     - The core half's clear outlasted the ring half's hold by a few cycles.
+     - low
+     - The core half empties its ends only while its request is still up.
+     - Formal proof (``ring_held_for_core_jump``)
+
+A reset controller written to these fixes first left the ring half held for
+good when ``rst_n`` was released about 100 ns before ``ring_rst_n``, because a
+round that ended during the ring reset did not count. The sweep of row 38
+found it, and such a round now counts. The formal proof checks safety only,
+so no proof covers the end of every handshake.

@@ -235,13 +235,13 @@ and it is accepted at edge h + 20. Lookups accepted from F to F + 3 may be
 lost, and every other lookup in flight is lost. A core reset returns
 ``HASH_KEY`` to 0 and the BIST state to idle, and keeps the tables.
 
-On the ring, a frame for this node whose header is sampled less than 13 ring
-cycles after ``rst_n`` rises, or less than 7 ring cycles after
+On the ring, a frame for this node whose header is sampled less than 15 ring
+cycles after ``rst_n`` rises, or less than 10 ring cycles after
 ``ring_rst_n`` rises, may be discarded without error. Every later frame is
-taken. A ring reset cuts a frame being forwarded, and the node ignores the
-ring until it has sampled ``rg_in_valid`` low once. A core reset can also
-cut short a response frame already on ``rg_out`` (interface, section 10.1).
-The host's rules after either reset are in section 6.
+taken. A ring reset cuts a frame being forwarded or a response being sent,
+and the node ignores the ring until it has sampled ``rg_in_valid`` low once.
+A core reset lets a response frame already on ``rg_out`` finish (interface,
+section 10.1). The host's rules after either reset are in section 6.
 
 
 4 Action stage and result port
@@ -306,17 +306,19 @@ Leave at least 8 idle cycles after every              Room for the addressed nod
 whatever node it addresses
 After a ``FENCE``, send nothing more to that node     The fence may wait without bound, and later
 until its response has returned or a core or ring     frames would fill the request crossing. Either
-reset has ended the wait                              reset abandons the fence without a response,
-                                                      and nothing on the ring shows it, so the host
-                                                      must be told of both resets by the system's
-                                                      reset control
+reset has ended the wait                              reset abandons a waiting fence without a
+                                                      response, and nothing on the ring shows it, so
+                                                      the host must be told of both resets by the
+                                                      system's reset control. A response committed
+                                                      just before a core reset can still arrive
+                                                      after it
 Set each hop count to the number of nodes between     The hop count is the only address of a node
 the host and the addressed node
-Start no frame for this node within 13 ring cycles    Frames in those windows may be discarded
-after ``rst_n`` rises or 7 after ``ring_rst_n``
+Start no frame for this node within 15 ring cycles    Frames in those windows may be discarded
+after ``rst_n`` rises or 10 after ``ring_rst_n``
 rises
-Discard a response frame with fewer words than its    A core reset can cut a response frame on
-header requires                                       ``rg_out`` short (section 3)
+Discard a response frame with fewer words than its    A ring reset cuts a response frame being sent
+header requires                                       on ``rg_out`` short (section 3)
 After requesting BIST, read the ``BIST`` register     Table accesses before done are discarded with
 until it shows done before loading tables             ``ERROR[3]``
 Write a new node or bucket before the word that       A walk sees each word either old or new
@@ -515,13 +517,6 @@ Top hold                   Top run 37 misses hold by 12.3 ps at FF. The intake's
                            take ``lk_valid`` as their select, and its path leaves little room
                            between setup at SS and hold at FF
 ``scan_en`` hold           The ring domain's scan enables have no hold check (section 7)
-Response frame cut         A core reset can cut short a response frame on ``rg_out`` (section 3). The
-                           bench has no test of it
-Commit count at reset      A core reset returns the response crossing's commit count to zero one core
-                           cycle after the hold request leaves for the ring half. The ring half must
-                           see the request first, or an idle node can send stale words as a frame. The
-                           order rests on the two paths' delays, which the constraints bound only to
-                           one core period each (design review, row 30)
 BIST fail bits             The bench holds ``rg_out_data`` in 2-state variables, so in gate simulation
                            an unknown bit on the ring output, a BIST fail bit included, reads as 0
 ========================== ==============================================================================

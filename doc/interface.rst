@@ -671,24 +671,22 @@ edge F + 19.
 
 On the ring side, the request and response crossings are emptied and held
 until both domains have seen the reset. A frame addressed to this node whose
-header is sampled after ``rst_n`` falls and less than 13 ring cycles after
+header is sampled after ``rst_n`` falls and less than 15 ring cycles after
 it rises may be discarded without error, and every later frame is taken. The
-13 ring cycles are the worst case counted from the RTL's handshake, with a
-pulse of one cycle, a five-word response on ``rg_out`` when the reset
-arrives and every synchronizer resolving a cycle late. After a reset of more
-than 100 ns the window ends within 6 ring cycles of the rise.
+15 ring cycles are the worst case counted from the RTL's handshake, with a
+pulse of one cycle, a five-word response on ``rg_out`` when the ring half
+sees the hold request and every synchronizer resolving a cycle late. A
+longer reset gives a shorter window.
 
 Frames still in the request crossing are lost, and an access that the core
 side has begun (a ``FENCE`` included) is abandoned without a response. A
 table write so abandoned may or may not have been written. A response still
-in the response crossing is lost. A response frame already on ``rg_out`` can
-be cut short, because the reset returns the crossing's count of committed
-frames to zero in one step. This happens when the frames that the crossing
-passed before it, since it was last emptied, number a multiple of 32 (none
-included), and otherwise only when a synchronizer samples the count during
-that step. The host therefore discards a response frame with fewer words
-than its header requires. Forwarding of frames to other nodes continues
-throughout.
+in the response crossing is sent whole if the ring half starts it before it
+takes the hold, and is otherwise lost. A response frame whose header has left on
+``rg_out`` is sent whole, because the ring half takes the hold only between
+response frames and each half of a crossing is emptied only while the other
+half is held. No frame leaves ``rg_out`` that the core did not commit.
+Forwarding of frames to other nodes continues throughout.
 
 10.2 Ring reset alone
 ---------------------
@@ -704,8 +702,8 @@ until it samples an idle cycle, so the rest of a frame that was cut is never
 taken as a header.
 
 The crossings are emptied as in section 10.1. A frame addressed to this node
-whose header is sampled less than 7 ring cycles after ``ring_rst_n`` rises
-may be discarded without error, and every later frame is taken. The 7 ring
+whose header is sampled less than 10 ring cycles after ``ring_rst_n`` rises
+may be discarded without error, and every later frame is taken. The 10 ring
 cycles are the RTL's worst case, with every synchronizer resolving a cycle
 late. An access whose words have all been read from the request crossing
 is completed, but its response is dropped. A ``FENCE`` that waits for its
@@ -723,8 +721,8 @@ Each then has its own effect as in sections 10.1 and 10.2, and when both
 are asserted together the block restarts as after power-up, with the SRAM
 contents kept. On the ring side the node is in reset, so a response frame
 on ``rg_out`` is cut short as well. A frame addressed to this node is
-certain to be taken only when its header is sampled at least 13 ring cycles
-after ``rst_n`` rises and at least 7 ring cycles after ``ring_rst_n``
+certain to be taken only when its header is sampled at least 15 ring cycles
+after ``rst_n`` rises and at least 10 ring cycles after ``ring_rst_n``
 rises.
 
 The first accesses after each reset are listed below.
@@ -738,7 +736,7 @@ first cycle after it     earliest, when ``lk_ready`` is
 Credit on ``rs_credit``  Counted from edge h + 19              Counted as usual
 TCAM result              Ignored up to edge h + 18             Paired as usual
 Frame for this node      May be discarded when its header is   May be discarded when its header is
-                         sampled less than 13 ring cycles      sampled less than 7 ring cycles
+                         sampled less than 15 ring cycles      sampled less than 10 ring cycles
                          after ``rst_n`` rises                 after ``ring_rst_n`` rises
 Frame for another node   Forwarded as usual                    Forwarded when its first word is
                                                                sampled at least 7 ring cycles after

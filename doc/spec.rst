@@ -292,7 +292,8 @@ publishes a frame only after its last word, and responses cross back the
 same way (``u_response_crossing``). Each crossing (``lpm_frame_fifo``)
 passes a Gray-coded count of committed frames to the reading clock through
 a two-flop synchronizer, and the count steps by at most one at each write
-clock edge. Every word is stored with a flag that marks the last word of its
+clock edge. It returns to zero only when its half is emptied, which happens
+only while the reading half is held (section 7.1). Every word is stored with a flag that marks the last word of its
 frame. The reader takes a frame once its count has arrived and ends it at
 the flag. The reader's word pointer returns to the writer in Gray code
 through a synchronizer of its own, and the writer counts its room from it.
@@ -352,11 +353,28 @@ register from the same term, on the ungated clock, so each clock gate enable
 takes the reset from a register beside it. The copies carry a keep attribute,
 because synthesis would otherwise merge them into one register that drives
 the whole spine. The slices receive the core reset from the spine
-and register it again. The crossing FIFOs are held in reset from either
-reset until each half has seen the other's hold through a request and
-acknowledge handshake, so both halves empty together and restart together.
-The ring half takes the hold only between response frames. What each reset
-alone does at the ports is given in the interface document, section 10.
+and register it again.
+
+The crossing FIFOs are emptied after either reset in rounds of a request
+and acknowledge handshake. In a round the core half raises a hold request.
+The ring half takes the hold between response frames, empties its ends
+while it sees the request, and acknowledges. The core half then empties its
+ends for 16 cycles with the request still up, drops the request, and stays
+held until the acknowledgement falls. The ring half drops the
+acknowledgement when it sees the request fall, and takes that fall as the
+end of a round in which both halves were emptied. Its hold is released only
+after such a round, and not before its own reset has ended. The request
+falls only after the core ends were emptied, so each half is emptied only
+while the other half is held, both halves are emptied in the same round,
+and no Gray count that crosses returns to zero while its reader can take
+it. Rounds repeat while either reset lasts. The core's own reset raises the
+request from any state, and the acknowledgement is then taken only once it
+has been seen low or has stayed high for 64 cycles, so an acknowledgement
+of an earlier request is never taken for a new one. A formal proof covers
+every order of edges at the two clocks' ratio and every resolution of the
+synchronizers (Formal proofs of the ring node, the table port and the reset
+handshake, section 4). What each reset alone does at the ports is given in the
+interface document, section 10.
 
 7.2 Clock gating
 ----------------
@@ -805,7 +823,9 @@ Run            What it checks
                cycle with every queue full. A register read in the first cycle after it may be
                dropped, and one about 50 ring cycles after it must be answered. No result without a
                matching accepted lookup, the reset window of the ports, tables kept, and credits
-               conserved afterwards
+               conserved afterwards. A one-cycle reset after the header of a leaf read response
+               has left, with that response received whole, and no frame on ``rg_out`` that no
+               request asked for
 ``ring_reset`` ``ring_rst_n`` alone in mid-traffic for one ring cycle: during the fourth word of a
                leaf write while the host keeps sending, and before a leaf write and a register read
                in the first ring cycle after it, either of which may be dropped. Lookups are
@@ -829,8 +849,13 @@ Run            What it checks
 ============== ========================================================================================
 
 All twelve runs pass on the RTL. In every run on the RTL, assertions in
-the crossing FIFOs check that each Gray count that leaves its clock domain
-changes by at most one bit at an edge. No run resets the core while a
+the crossing FIFOs check at every edge, the edges at which a half is emptied
+included, that each Gray count that leaves its clock domain holds or takes
+its next value unless the half that reads it is held. ``make reset-windows``
+simulates the reset controller alone over reset lengths, release orders and
+clock phases, with its own synchronizers and with every synchronizer a
+cycle late, and fails when a crossing stays blocked or a discard window
+exceeds that of the interface document, section 10. No run resets the core while a
 ``FENCE`` waits.
 
 Besides the testbench, the project's own scripts run a scan shift

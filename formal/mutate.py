@@ -26,7 +26,7 @@ CHANGES = {
     "fifo_depth_6": ("localparam int FIFO_DEPTH = 8;", "localparam int FIFO_DEPTH = 6;", None),
 
     # Core crossing halves emptied from the hold request on
-    "clear_from_hold": ("assign core_crossing_clear = crossing_release;",
+    "clear_from_hold": ("assign core_crossing_clear = crossing_hold && crossing_release;",
                         "assign core_crossing_clear = crossing_hold || crossing_release;", None),
 }
 

@@ -114,3 +114,28 @@ $(SIM_WORK)/reset_%.log: $(SIM_WORK)/reset_%.vvp
 	grep "^reset-sim:" $@.tmp || { tail -20 $@.tmp; echo "reset-sim: FAIL $* gave no verdict"; exit 1; }
 	grep -q "^reset-sim: PASS $*$$" $@.tmp
 	mv $@.tmp $@
+
+# ============================================================================
+# Ring discard windows of the reset controller
+# ============================================================================
+# The controller's RTL with its own synchronizers, and with every
+# synchronizer a cycle late, against the windows of the interface document,
+# section 10 (15 ring cycles after rst_n, 10 after ring_rst_n).
+
+.PHONY: reset-windows
+
+SIM_WINDOW_CORE ?= 15
+SIM_WINDOW_RING ?= 10
+
+SIM_WINDOW_RTL := $(SIM_ROOT)/rtl/top/lpm_reset_ctrl.sv $(SIM_DIR)/reset_windows.sv
+
+$(SIM_WORK)/windows_on_time.vvp: $(SIM_ROOT)/rtl/common/lpm_sync.sv $(SIM_WINDOW_RTL)
+	mkdir -p $(@D)
+	$(SIM_IVERILOG) -s reset_windows -o $@ $^
+
+$(SIM_WORK)/windows_late.vvp: $(SIM_DIR)/sync_late.sv $(SIM_WINDOW_RTL)
+	mkdir -p $(@D)
+	$(SIM_IVERILOG) -s reset_windows -o $@ $^
+
+reset-windows: $(SIM_WORK)/windows_on_time.vvp $(SIM_WORK)/windows_late.vvp
+	sh $(SIM_DIR)/reset_windows.sh $(SIM_WORK) $(SIM_WINDOW_CORE) $(SIM_WINDOW_RING) $^
