@@ -494,9 +494,10 @@ the typical corner only.
 10 Open items
 =============
 
-Both levels pass the sign-off command (slice run 33 and top run 35), and the
-block is not signed off, because the power ratios miss. The items below
-are open on top run 35 with slice run 33, each with its figure. The
+The block is not signed off. The slice passes the sign-off command on
+slice run 35, and the top last passed it in top run 35 (run record 20) and
+failed in top run 37 (run record 22). The items below are open, each with
+its figure and run. The
 open sign-off items and the targets that sign-off does not measure also
 stand in ``signoff/pending``.
 

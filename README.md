@@ -16,24 +16,22 @@ The block is **not** signed off. The last commit whose `make signoff`
 passed at both levels is e97ac9b (slice run 33 and top run 35, run record
 20: **SIGNOFF PASS** at both levels, flat timing, scan shift, four-state
 reset, SLVT, gating and IR checks passed; the power ratios missed). Since
-then the clock trees were rearranged to cut the tree builder's padding
-(record 21), and three faults of the RTL were mended (record 22): a
-`FENCE` now covers the lookup accepted at the edge that takes it, a ring
-reset ends a waiting `FENCE`, and the ring crossings pass a Gray count of
-committed frames that changes by one bit at a time. The top's global
-route also lifts the clock nets' guides to M4 and M5. `make signoff`'s
-steps on this RTL and flow, run by hand in the working checkout (record
-22), give slice run 35, which passes sign-off, and top run 37, which
-fails: hold -12.3 ps at FF (44 endpoints), two port registers 47.0 ps
-from the register mean (limit 44.45 ps), two data pins over the 320 ps
-slew limit and one M3 spacing marker. Its clock pins now stay under the
-60 ps slew limit (59.2 ps). Flat timing fails with the same hold, and the
-power ratios stay missed (23.2% idle and 51.0% quarter load). These misses
-stand in `signoff/pending`. The hand-off views build and read back for
-runs 33 and 35 (`make handoff`, record 20) and were not rebuilt. CI runs
-the early checks from the slice's global placement (`.ci/run`, `make -j 6
-check`); a clean clone of commit a29a030 passed it with an empty HOME,
-with nothing else running, in 624 s (record 22).
+then the clock trees were rearranged (record 21), three faults of the RTL
+were mended (record 22), and the ring crossings are emptied after a reset
+in rounds of a handshake in which each half is emptied only while the
+other is held (record 23). The handshake has a formal proof (`make
+proofs`) and a simulation of its discard windows (`make reset-windows`).
+On commit 1bbe381 the slice signs off on the database of slice run 35
+(its RTL did not change). The top was laid out again from that commit
+(top run 39) and had not finished its detailed route when this commit
+was made, so the top is not signed off on the current RTL. The figures of
+the top below, and those in `signoff/pending`, are those of top run 37 on
+the RTL of commit bd7e689 (record 22): hold -12.3 ps at FF, two port
+registers 47.0 ps from the register mean (limit 44.45 ps), two data pins
+over the 320 ps slew limit and one M3 spacing marker. The power ratios
+stay missed. The hand-off views build and read back for runs 33 and 35
+(`make handoff`, record 20) and were not rebuilt. CI runs the early
+checks from the slice's global placement (`.ci/run`, `make -j 6 check`).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 35 and top run 37
@@ -48,8 +46,8 @@ typical-only SRAM views or on a slice Liberty view are estimates.
 | Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 37 (RTL 1704d99) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks | slice run 35, record 22 (the same figures as slice run 34, record 21) |
-| Setup and hold, top | met | **missed** in top run 37: setup +3.7 ps at SS, hold -12.3 ps at FF and -4.8 ps at TT (44 endpoints at FF); two port registers 47.0 ps from the mean against 44.45 ps; SIGNOFF FAIL (slack, clocks, electrical, routing, record). Met in top run 35: setup +3.2 ps, hold +3.7 ps, SIGNOFF PASS, 29 checks | top run 37, record 22; top run 35, `make signoff` of commit e97ac9b, record 20 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks, also with the bench and RTL of commit 1bbe381 | slice run 35, records 22 and 23 (the same figures as slice run 34, record 21) |
+| Setup and hold, top | met | not measured on the current RTL (top run 39 unfinished, record 23). **Missed** in top run 37: setup +3.7 ps at SS, hold -12.3 ps at FF and -4.8 ps at TT (44 endpoints at FF); two port registers 47.0 ps from the mean against 44.45 ps; SIGNOFF FAIL (slack, clocks, electrical, routing, record). Met in top run 35: setup +3.2 ps, hold +3.7 ps, SIGNOFF PASS, 29 checks | top run 37, record 22; top run 35, `make signoff` of commit e97ac9b, record 20 |
 | Clock pin slew, top, typical corner | 60 ps | 59.2 ps worst (a TCAM pairing leaf), with no net lifted by the ECO's clock net step | top run 37, sign-off `clocks` and `report_clock_slew.tcl`, record 22 |
 | Flat timing across the hierarchy | met | **missed**: hold -11.6 ps at FF in `func` and -12.3 ps in `shift`, -1.8 ps across the slice boundary; setup +3.7 ps at SS. Met on top run 35 with slice run 33 | `make flat-timing` on top run 37 and slice run 35, record 22; record 20 |
 | SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 31,509 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 37 |
@@ -149,13 +147,13 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   buffers, and were not taken (record 21).
 * Hold on the ring domain's scan enables is not timed in the shift mode
   (the core domain's is, and is met in top run 28).
-* A core reset returns the response crossing's commit count to zero in
-  one step. A response frame on `rg_out` is then cut when the frames that
-  the crossing passed since it was last emptied number a multiple of 32
-  (interface, section 10.1), and the bench has no test of it. The same
-  step also relies on the ring half seeing the hold request, which leaves
-  one core cycle earlier, before the new count; the constraints bound
-  each of the two paths only to one core period (design review, row 30).
+* The reset handshake's formal proof checks safety only. That every
+  handshake ends is shown by `make reset-windows` over a set of reset
+  lengths, release orders and clock phases, not proved. No bench run
+  sends a frame at the edge of a discard window, and the `ring_reset` run
+  sends register writes 7 ring cycles after a ring reset, inside the
+  10-cycle window of the interface document, relying on the RTL to take
+  them (record 23).
 * No bench run resets the core while a `FENCE` waits. The `ring` run
   checks the fence against the earlier of its two possible take edges,
   since the bench cannot see which one the core used.
@@ -199,7 +197,9 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   top run 37 while its hold needs about 100 ps more delay at FF, and the
   tree stage's hold repair stopped there (RSZ-0064, -64.2 ps at
   `u_intake.input_data[49]`). Top run 37 ends 11.6 ps short at that
-  register (record 22).
+  register (record 22). The tree stage now buffers other endpoints at
+  single load pins after the repair (record 23), and top run 39's repair
+  still ends at -17.4 ps on `u_intake.input_data[48]` at its estimate.
 * ECO routes on the routed top stopped on DRT-1231 at a pin of a
   neighbouring net, in the hold buffer stage's trial on top run 35 and in
   the clock net step of top run 36. The cause was not found, so the last
