@@ -106,19 +106,75 @@ Buffers at single load pins            none                 96, on 66 endpoints
 
 In both runs the endpoint left under the margin is an intake data register
 whose select comes from ``lk_valid``, with the flow's 35 ps input margin.
-Top run 39 was in its detailed route when this record was written, so it
-has no sign-off figures here. ``make mutants-top`` and the top's bench and
-coverage checks passed on commit 1bbe381 (mutants in 910 s with four jobs,
-16 of 16 bench items, coverage 3 of 3).
+Top run 39 then routed with 76 overflowing gcells at its global route and
+176 router markers after 20 passes (run 37: 76 and 172), and its ECO stage
+gave, at its own extraction::
+
+    [INFO FLW-0981] eco: routed setup -29.5 ps, tns -234.7 ps, hold -0.1 ps
+    [INFO FLW-0981] eco: after eco setup 5.2 ps, tns 0.0 ps, hold -0.1 ps
+    report_clock_slew: 6225 clock pins, worst 51.6 ps at u_tcam_pair.g_stage[7].tag[6]$_DFF_P_/CLK
+    [INFO FLW-1024] last swaps: 4 clock swaps, 2 port registers outside the window, worst 61.4 ps
+    [INFO FLW-1025] last swaps: port register u_result_path.release_valid$_DFF_P_ at 61.4 ps from the mean
+    [INFO FLW-1020] last swaps: after setup 5.2 ps, hold 3.4 ps
+
+Hold at the ECO stage's end is +3.4 ps, against -14.8 ps in top run 37, and
+two result port registers stand outside the clock window.
+
+Sign-off of top run 39 (``signoff run signoff/pangolin_lpm.toml -j 8``,
+with the slice views of slice run 35) gives::
+
+    SIGNOFF FAIL pangolin_lpm (not signed off): 24 passed; failed: drc, slack, electrical; open: routing, clocks, record
+    fail pending/hold/*: nothing fails under the pending row pangolin_lpm:slack:hold/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row pangolin_lpm:electrical:slew/*: remove the row
+    fail port_skew/func/SS/clk: 0.061436 ns (at most 0.04445), u_result_path.release_valid$_DFF_P_/CLK at 0.7606, mean 0.6991
+    fail rules/Metal_Spacing/M3: 4 in .../routing/violations.txt: VSS and net6689 at 62.577 140.376 um, ...
+    fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (262.75, 120.94) in pangolin_lpm
+
+Setup and hold now pass at the top, and the slack and electrical checks
+failed only on the two pending rows of top run 37, which this commit
+removes. The table compares the two top runs at sign-off.
+
+======================================= ============== ==============
+Figure                                  Top run 37     Top run 39
+======================================= ============== ==============
+Setup, SS (ps)                          +3.7           +5.2
+Hold, FF (ps)                           -12.3          +3.4
+Worst port register from the mean (ps)  47.0           61.4
+Data pins over the slew limit           2              0
+Worst clock pin slew, TT (ps)           59.2           51.6 (ECO)
+Routing rule violations                 1              7
+DRC markers judged                      0              2
+Power (mW)                              107.91         107.96
+Verdict                                 FAIL, 5        FAIL, 6
+======================================= ============== ==============
+
+The new routing and DRC misses are spacing and end-of-line rules between
+VSS and signal nets on M3 and M4 near the spine's rails, and the clock
+window miss is one result port register that the ECO's clock swaps left
+61.4 ps late. None was traced further in this session.
+
+The project's own checks on slice run 35 and top run 39 gave: scan shift
+(96 chains, 27,288 bits, none wrong), four-state reset, SLVT (0% at the
+top), gating (95.40% of 6,000 flops at the top), reset windows, and both
+clock reports pass. ``make power-final`` gives 24.0% at idle and 51.6% at
+quarter load (limits 15% and 40%). ``make flat-timing`` fails: setup -8.8
+ps at SS in ``func`` from slice 1's result port register to
+``g_port[1].u_port.result_data`` across the boundary, and hold -2.0 ps at
+FF in ``func`` and ``shift`` across the boundary. ``make ir-maps`` passes:
+1.963% on VDD and 1.030% on VSS summed over both levels at 1.25 times full
+load (top 1.507% and 0.770%, slice 0.456% and 0.260%).
+
+``.ci/run`` passed on a clean clone of commit aafcf78 with an empty HOME in
+637 s, with top run 39 running beside it on 12 threads.
 
 5 Open and unchecked
 ====================
 
-* The top is not signed off on this RTL. Top run 39 had not finished its
-  detailed route, and the figures of ``signoff/pending`` are still those
-  of top run 37 on the RTL of commit bd7e689.
-* The flat timing, scan shift, four-state reset, power, SLVT, gating and
-  IR checks were not run on top run 39.
+* The top is not signed off on this RTL (top run 39: port window, seven
+  routing rule violations, two DRC markers, record), and flat timing
+  fails (``signoff/pending``).
+* The new spacing, end-of-line and DRC misses and the late result port
+  register were not traced to their cause.
 * The formal proof checks safety only, and no bench run sends a frame at
   the edge of a discard window.
 * The bench's ``ring_reset`` run sends its twelve register writes 7 ring

@@ -22,14 +22,14 @@ in rounds of a handshake in which each half is emptied only while the
 other is held (record 23). The handshake has a formal proof (`make
 proofs`) and a simulation of its discard windows (`make reset-windows`).
 On commit 1bbe381 the slice signs off on the database of slice run 35
-(its RTL did not change). The top was laid out again from that commit
-(top run 39) and had not finished its detailed route when this commit
-was made, so the top is not signed off on the current RTL. The figures of
-the top below, and those in `signoff/pending`, are those of top run 37 on
-the RTL of commit bd7e689 (record 22): hold -12.3 ps at FF, two port
-registers 47.0 ps from the register mean (limit 44.45 ps), two data pins
-over the 320 ps slew limit and one M3 spacing marker. The power ratios
-stay missed. The hand-off views build and read back for runs 33 and 35
+(its RTL did not change), and the top, laid out again from that commit
+(top run 39), meets setup (+5.2 ps at SS) and hold (+3.4 ps at FF) but
+fails sign-off on one result port register 61.4 ps from the register mean
+(limit 44.45 ps), seven spacing and end-of-line violations between VSS and
+signal nets on M3 and M4, two DRC markers and the record check. Flat
+timing fails by 8.8 ps of setup at SS and 2.0 ps of hold at FF across the
+slice boundary, and the power ratios stay missed (24.0% idle, 51.6%
+quarter load). These misses stand in `signoff/pending`. The hand-off views build and read back for runs 33 and 35
 (`make handoff`, record 20) and were not rebuilt. CI runs the early
 checks from the slice's global placement (`.ci/run`, `make -j 6 check`).
 
@@ -43,25 +43,25 @@ typical-only SRAM views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 37 (RTL 1704d99) |
+| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 39 (RTL 1bbe381) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks, also with the bench and RTL of commit 1bbe381 | slice run 35, records 22 and 23 (the same figures as slice run 34, record 21) |
-| Setup and hold, top | met | not measured on the current RTL (top run 39 unfinished, record 23). **Missed** in top run 37: setup +3.7 ps at SS, hold -12.3 ps at FF and -4.8 ps at TT (44 endpoints at FF); two port registers 47.0 ps from the mean against 44.45 ps; SIGNOFF FAIL (slack, clocks, electrical, routing, record). Met in top run 35: setup +3.2 ps, hold +3.7 ps, SIGNOFF PASS, 29 checks | top run 37, record 22; top run 35, `make signoff` of commit e97ac9b, record 20 |
-| Clock pin slew, top, typical corner | 60 ps | 59.2 ps worst (a TCAM pairing leaf), with no net lifted by the ECO's clock net step | top run 37, sign-off `clocks` and `report_clock_slew.tcl`, record 22 |
-| Flat timing across the hierarchy | met | **missed**: hold -11.6 ps at FF in `func` and -12.3 ps in `shift`, -1.8 ps across the slice boundary; setup +3.7 ps at SS. Met on top run 35 with slice run 33 | `make flat-timing` on top run 37 and slice run 35, record 22; record 20 |
-| SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 31,509 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 37 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.61% (5,724 of 5,987) | `make gating-check` on slice run 35 and top run 37 |
+| Setup and hold, top | met | met in top run 39: setup +5.2 ps at SS, hold +3.4 ps at FF; **missed** port window: `u_result_path.release_valid` 61.4 ps from the mean against 44.45 ps; SIGNOFF FAIL (clocks, routing, drc, record; record 23). Top run 37: setup +3.7 ps at SS, hold -12.3 ps at FF and -4.8 ps at TT (44 endpoints at FF); two port registers 47.0 ps from the mean against 44.45 ps; SIGNOFF FAIL (slack, clocks, electrical, routing, record). Met in top run 35: setup +3.2 ps, hold +3.7 ps, SIGNOFF PASS, 29 checks | top run 39, record 23; top run 37, record 22; top run 35, `make signoff` of commit e97ac9b, record 20 |
+| Clock pin slew, top, typical corner | 60 ps | within the limit in top run 39 (sign-off `clocks`; 51.6 ps worst at the ECO stage's own reading); 59.2 ps in top run 37 | top run 39, record 23; top run 37, record 22 |
+| Flat timing across the hierarchy | met | **missed**: setup -8.8 ps at SS in `func` (slice 1's result port to the spine's port register) and hold -2.0 ps at FF in `func` and `shift`, both across the slice boundary | `make flat-timing` on top run 39 and slice run 35, record 23 |
+| SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 31,995 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 39 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 35 and top run 39 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 23.2%, missed (slices 10.7%, top 39.2%) | `make power-final` on slice run 35 and top run 37, record 22 |
-| Quarter-load standard-cell power | 40% of full load | 51.0%, missed (slices 45.9%, top 57.5%) | the same netlists, record 22 |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.840% VDD, 1.101% VSS summed over both levels; the slice's part 0.456% and 0.260% | `make ir-maps` on top run 37 and slice run 35, record 22 (the maps in `runs/` are of slice run 32 and top run 33) |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 37, sign-off, record 22 |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 316 to 388 flops, 27,205 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 37 |
+| Idle standard-cell power | 15% of full load | 24.0%, missed (slices 10.7%, top 40.9%) | `make power-final` on slice run 35 and top run 39, record 23 |
+| Quarter-load standard-cell power | 40% of full load | 51.6%, missed (slices 45.9%, top 58.8%) | the same netlists, record 23 |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.963% VDD, 1.030% VSS summed over both levels; the slice's part 0.456% and 0.260% | `make ir-maps` on top run 39 and slice run 35, record 23 (the maps in `runs/` are of slice run 32 and top run 33) |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 39, sign-off, records 22 and 23 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 39 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
 | Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 37 |
 | Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,284 logic cells placed | slice run 35 |
-| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,150 synthesized cells (RTL 1704d99); 31,509 cells placed and routed | top run 37, sign-off `size` and `make slvt-check` |
+| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,361 synthesized cells (RTL 1bbe381); 31,995 cells placed and routed | top run 39, sign-off `size` and `make slvt-check` |
 
 The bench runs twelve tests on the RTL. In the CI run of commit 224bbd8,
 the bench, coverage and mutant checks passed at both levels; the whole
