@@ -173,6 +173,10 @@ load (top 1.507% and 0.770%, slice 0.456% and 0.260%).
 * The top is not signed off on this RTL (top run 39: port window, seven
   routing rule violations, two DRC markers, record), and flat timing
   fails (``signoff/pending``).
+* ``ring_round_done`` has no reset, so at power-up the ring half relies on
+  the core's request, raised by ``rst_n``, arriving before ``ring_rst_n``
+  ends. The four-state reset simulation (both resets held for 200 ns) and
+  the bench pass; a shorter power-up ring reset was not simulated.
 * The new spacing, end-of-line and DRC misses and the late result port
   register were not traced to their cause.
 * The formal proof checks safety only, and no bench run sends a frame at

@@ -154,6 +154,11 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   sends register writes 7 ring cycles after a ring reset, inside the
   10-cycle window of the interface document, relying on the RTL to take
   them (record 23).
+* The ring half's round flag (`ring_round_done` in `lpm_reset_ctrl.sv`)
+  has no reset. At power-up the ring half is released correctly only
+  because the core's hold request, raised by `rst_n`, reaches the ring
+  before `ring_rst_n` ends; a power-up with `ring_rst_n` released within
+  about three ring cycles of the start was not simulated (record 23).
 * No bench run resets the core while a `FENCE` waits. The `ring` run
   checks the fence against the earlier of its two possible take edges,
   since the bench cannot see which one the core used.
