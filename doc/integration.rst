@@ -424,25 +424,12 @@ Slice   M1 and M2 rails, M5 straps 0.696 um wide every 4.32 um, M6 straps 0.544 
 ======= ==================================================================================
 
 The drops of the two levels add, so the specification's 3% at 1.25 times
-full-load power is shared out between them (specification, section 8.5).
-The shares and the static drop measured by ``make ir-maps`` are listed
-below, at 1.25 times full load, SS, 0.63 V, with the SRAMs at the
-specification's estimates, from top run 33 with slice run 32 (run record
-18). The top's run fed 23 VDD and 22 VSS bumps.
-
-======= ========================= ================= ================= ================================
-Level   Share at 1.25 x full load VDD               VSS               Run
-======= ========================= ================= ================= ================================
-Slice   0.5% (3.2 mV)             0.419% (2.64 mV)  0.333% (2.10 mV)  Slice run 32
-Top     2.5% (15.8 mV)            1.617% (10.19 mV) 1.105% (6.96 mV)  Top run 33
-Total   3.0% (18.9 mV)            2.036%            1.438%            Top run 33 with slice run 32
-======= ========================= ================= ================= ================================
-
-The standard cells of the block, SRAM macros excluded, drew 33.129 mW at
-full load at the typical corner (``make power-final`` on top run 33 and
-slice run 32), 20.568 mW of it in the slices and 12.561 mW in the top. The
-idle share (31.0%) and the quarter-load share (58.5%) miss their limits
-(section 10).
+full-load power is shared out between them (specification, section 8.5):
+0.5% (3.2 mV) to the slice and 2.5% (15.8 mV) to the top, at SS, 0.63 V,
+with the SRAMs at the specification's estimates. The drop that ``make
+ir-maps`` measures against these shares, and the standard-cell power of
+``make power-final``, are given for the latest layout in section 8.6 of
+the specification.
 
 
 9 Hand-off views
@@ -495,33 +482,39 @@ the typical corner only.
 =============
 
 The block is not signed off. The slice passes the sign-off command on
-slice run 35, and the top last passed it in top run 35 (run record 20) and
-failed in top run 37 (run record 22). The items below are open, each with
-its figure and run. The
-open sign-off items and the targets that sign-off does not measure also
-stand in ``signoff/pending``.
+slice run 35; the top of the current RTL, top run 39 (run record 23),
+fails it. The items below are open. Their figures, each with the run that
+gave it, stand in the target table of the Pangolin-LPM README, and the
+open sign-off items and the targets that sign-off does not measure stand
+in ``signoff/pending`` with theirs.
 
 ========================== ==============================================================================
-Item                       Figure
+Item                       What is open
 ========================== ==============================================================================
-Leaf clock layers          The top's global route moves the clock nets' long M2 and M3 guides to M4
-                           and M5 before the detailed route (top run 37: worst clock pin 59.2 ps at
-                           TT). The slice's flow does not
-Clock structure            The trees are the tree builder's with delay buffers. The top's ``clk``
-                           registers reach 769.5 to 929.2 ps at SS. 12 port registers were brought
-                           into their window by threshold swaps of their clock buffers and gates,
-                           and three stand within 5 ps of its edge
-Idle power                 23.2% of full load against 15% (slices 10.7%, top 39.2%, ``make
-                           power-final`` on slice run 35 and top run 37)
-Quarter-load power         51.0% of full load against 40% (slices 45.9%, top 57.5%, the same runs)
-Top hold                   Top run 37 misses hold by 12.3 ps at FF. The intake's data registers
-                           take ``lk_valid`` as their select, and its path leaves little room
-                           between setup at SS and hold at FF
+Top port window            Sign-off holds every register on a port path to within 5% of the period of
+                           the register mean. One result port register of the top, behind the
+                           result path's output valid gate, arrives outside that window
+Top routing and DRC        Spacing and end-of-line violations between VSS and signal nets on M3 and
+                           M4, at the top grid's via stacks in the spine, and the DRC markers of the
+                           M4 one
+Top record                 The record check compares the top's power, excepted endpoints and
+                           synthesized cells with the last signed-off top; the record is renewed
+                           only once a top signs off
+Flat timing                Setup at SS and hold at FF across the slice boundary, read on both final
+                           netlists together (``make flat-timing``)
+Idle power                 Standard-cell power at idle against 15% of full load (``make
+                           power-final``, section 8.6 of the specification)
+Quarter-load power         Standard-cell power at quarter load against 40% of full load (the same
+                           runs)
+Clock structure            The trees are the tree builder's with delay buffers, and port registers
+                           are brought into their window after the tree by the flow (tree buffers
+                           ahead of early ones, threshold swaps of clock buffers and gates in the
+                           ECO stage), not by the tree's structure
 ``scan_en`` hold           The ring domain's scan enables have no hold check (section 7)
 BIST fail bits             The bench holds ``rg_out_data`` in 2-state variables, so in gate simulation
                            an unknown bit on the ring output, a BIST fail bit included, reads as 0
 ========================== ==============================================================================
 
-The top holds 23,594 cells after synthesis (top run 28), twice the
-requirement's estimate of 12,000. The specification derives the planned
+The top's synthesized cell count, in the same target table, is about twice
+the requirement's estimate of 12,000. The specification derives the planned
 top size from the synthesis of top run 24 (section 8.2).

@@ -668,45 +668,34 @@ shows that its timing is unchanged.
 8.6 Measured power and drop
 ---------------------------
 
-The three power figures below are standard-cell power at the typical
-corner, SRAMs apart, from the testbench's ``workload``, ``idle`` and
-``quarter`` runs on the final netlists of top run 33 and slice run 32 with
-their extracted parasitics (``make power-final``, run record 18). The
-parasitics annotate 98.7% of the slices' drivers and 96.6% of the top's,
-and the simulation of the same netlists annotates the activity of 798,861
-pins and leaves 453. The slice figure is the eight slices together.
+The power figures below are standard-cell power at the typical corner,
+SRAMs apart, from the testbench's ``workload``, ``idle`` and ``quarter``
+runs on the final netlists of slice run 35 and top run 39 with their
+extracted parasitics (``make power-final``, run record 23). The parasitics
+annotate 98.7% of the slices' drivers (178,496 of 180,832) and 96.5% of
+the top's (31,158 of 32,290), and the simulation of the same netlists
+annotates the activity of 797,933 pins and leaves 453. The slice figure is
+the eight slices together.
 
 =============== ============ ============ ============ ============ ============
 Run             Slices, mW   Top, mW      Block, mW    Share        Limit
 =============== ============ ============ ============ ============ ============
-Full load       20.568       12.561       33.129       100%         -
-Idle            3.885        6.386        10.271       31.0%        15%
-Quarter load    11.046       8.339        19.385       58.5%        40%
-=============== ============ ============ ============ ============ ============
-
-On the clock trees of section 7.4 and the intake of section 7.2, the same
-runs on the final netlists of slice run 35 and top run 37 (``make
-power-final``, run record 22) give the figures below.
-
-=============== ============ ============ ============ ============ ============
-Run             Slices, mW   Top, mW      Block, mW    Share        Limit
-=============== ============ ============ ============ ============ ============
-Full load       15.523       12.118       27.641       100%         -
-Idle            1.665        4.755        6.420        23.2%        15%
-Quarter load    7.131        6.967        14.098       51.0%        40%
+Full load       15.523       12.157       27.680       100%         -
+Idle            1.665        4.970        6.635        24.0%        15%
+Quarter load    7.131        7.146        14.277       51.6%        40%
 =============== ============ ============ ============ ============ ============
 
 With the SRAM estimates above and the standard cells at 1.25 times full
-load, the static drop on the databases of top run 33 and slice run 32
-(``make ir-maps``) is as listed below. The maps, with their colour scale
-in mV and the worst point marked, are in ``runs/``
+load, the static drop on the final databases of slice run 35 and top run
+39 (``make ir-maps``, run record 23) is as listed below. The maps, with
+their colour scale in mV and the worst point marked, are in ``runs/``
 (``ir_lpm_slice_VDD.png`` and the like).
 
 =============== ============ ============ ============ ============
 Rail            Slice        Top          Sum          Limit
 =============== ============ ============ ============ ============
-VDD             0.419%       1.617%       2.036%       3.0%
-VSS             0.333%       1.105%       1.438%       3.0%
+VDD             0.456%       1.507%       1.963%       3.0%
+VSS             0.260%       0.770%       1.030%       3.0%
 =============== ============ ============ ============ ============
 
 The slice stays within its share of 0.5% at 1.25 times full load on both

@@ -12,33 +12,20 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 
 ![Routed block, top run 35 with slice run 33, the last signed-off top: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
-The block is **not** signed off. The last commit whose `make signoff`
+The block is **not** signed off. On the current RTL (commit 1bbe381) the
+slice signs off on the database of slice run 35, and the top, top run 39,
+meets setup and hold but fails sign-off on its clock window, routing, DRC
+and record checks; flat timing and the power ratios miss too (target table
+below, `signoff/pending`, record 23). The last commit whose `make signoff`
 passed at both levels is e97ac9b (slice run 33 and top run 35, run record
-20: **SIGNOFF PASS** at both levels, flat timing, scan shift, four-state
-reset, SLVT, gating and IR checks passed; the power ratios missed). Since
-then the clock trees were rearranged (record 21), three faults of the RTL
-were mended (record 22), and the ring crossings are emptied after a reset
-in rounds of a handshake in which each half is emptied only while the
-other is held (record 23). The handshake has a formal proof (`make
-proofs`) and a simulation of its discard windows (`make reset-windows`).
-On commit 1bbe381 the slice signs off on the database of slice run 35
-(its RTL did not change), and the top, laid out again from that commit
-(top run 39), meets setup (+5.2 ps at SS) and hold (+3.4 ps at FF) but
-fails sign-off on one result port register 61.4 ps from the register mean
-(limit 44.45 ps), seven spacing and end-of-line violations between VSS and
-signal nets on M3 and M4, two DRC markers and the record check. Flat
-timing fails by 8.8 ps of setup at SS and 2.0 ps of hold at FF across the
-slice boundary, and the power ratios stay missed (24.0% idle, 51.6%
-quarter load). These misses stand in `signoff/pending`. The hand-off views build and read back for runs 33 and 35
-(`make handoff`, record 20) and were not rebuilt. CI runs the early
-checks from the slice's global placement (`.ci/run`, `make -j 6 check`).
+20). The hand-off views build and read back for runs 33 and 35 (`make
+handoff`, record 20) and were not rebuilt. CI runs the early checks from
+the slice's global placement (`.ci/run`, `make -j 6 check`).
 
 The table gives each target of the specification against the latest
-measured figure, with the run that gave it. Slice run 35 and top run 37
-are those of record 22 (RTL of commits b3ff1a7 and bd7e689; commit
-1704d99 adds assertions only). Slice run 33 and top run 35 are `make
-signoff` from a clean clone of commit e97ac9b (RTL of commit 48dd202,
-record 20), the last runs that passed at both levels. Figures that rest on
+measured figure, with the run that gave it. Slice run 35 is that of
+record 22 (slice RTL of commit b3ff1a7, unchanged since), and top run 39
+that of record 23 (RTL of commit 1bbe381). Figures that rest on
 typical-only SRAM views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
@@ -46,20 +33,20 @@ typical-only SRAM views or on a slice Liberty view are estimates.
 | Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 39 (RTL 1bbe381) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks, also with the bench and RTL of commit 1bbe381 | slice run 35, records 22 and 23 (the same figures as slice run 34, record 21) |
-| Setup and hold, top | met | met in top run 39: setup +5.2 ps at SS, hold +3.4 ps at FF; **missed** port window: `u_result_path.release_valid` 61.4 ps from the mean against 44.45 ps; SIGNOFF FAIL (clocks, routing, drc, record; record 23). Top run 37: setup +3.7 ps at SS, hold -12.3 ps at FF and -4.8 ps at TT (44 endpoints at FF); two port registers 47.0 ps from the mean against 44.45 ps; SIGNOFF FAIL (slack, clocks, electrical, routing, record). Met in top run 35: setup +3.2 ps, hold +3.7 ps, SIGNOFF PASS, 29 checks | top run 39, record 23; top run 37, record 22; top run 35, `make signoff` of commit e97ac9b, record 20 |
-| Clock pin slew, top, typical corner | 60 ps | within the limit in top run 39 (sign-off `clocks`; 51.6 ps worst at the ECO stage's own reading); 59.2 ps in top run 37 | top run 39, record 23; top run 37, record 22 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks, also with the bench and RTL of commit 1bbe381 | slice run 35, records 22 and 23 |
+| Setup and hold, top | met | met: setup +5.2 ps at SS, hold +3.4 ps at FF; **missed** port window: `u_result_path.release_valid` 61.4 ps from the mean against 44.45 ps; SIGNOFF FAIL (clocks, routing: seven spacing and end-of-line violations between VSS and signal nets on M3 and M4, drc: two M4.S.1 markers, record) | top run 39, record 23 |
+| Clock pin slew, top, typical corner | 60 ps | within the limit (sign-off `clocks`; 51.6 ps worst at the ECO stage's own reading) | top run 39, record 23 |
 | Flat timing across the hierarchy | met | **missed**: setup -8.8 ps at SS in `func` (slice 1's result port to the spine's port register) and hold -2.0 ps at FF in `func` and `shift`, both across the slice boundary | `make flat-timing` on top run 39 and slice run 35, record 23 |
 | SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 31,995 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 39 |
 | Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 35 and top run 39 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 24.0%, missed (slices 10.7%, top 40.9%) | `make power-final` on slice run 35 and top run 39, record 23 |
-| Quarter-load standard-cell power | 40% of full load | 51.6%, missed (slices 45.9%, top 58.8%) | the same netlists, record 23 |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.963% VDD, 1.030% VSS summed over both levels; the slice's part 0.456% and 0.260% | `make ir-maps` on top run 39 and slice run 35, record 23 (the maps in `runs/` are of slice run 32 and top run 33) |
+| Idle standard-cell power | 15% of full load | 24.0%, missed (each level's power: specification, section 8.6) | `make power-final` on slice run 35 and top run 39, record 23 |
+| Quarter-load standard-cell power | 40% of full load | 51.6%, missed | the same netlists, record 23 |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.963% VDD, 1.030% VSS summed over both levels (each level: specification, section 8.6; maps in `runs/`) | `make ir-maps` on top run 39 and slice run 35, record 23 |
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 39, sign-off, records 22 and 23 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 39 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
-| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 37 |
+| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 39 |
 | Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,284 logic cells placed | slice run 35 |
 | Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,361 synthesized cells (RTL 1bbe381); 31,995 cells placed and routed | top run 39, sign-off `size` and `make slvt-check` |
 
@@ -119,13 +106,14 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   placement.
 * The last misses of the top are mended by threshold swaps on clock
   buffers, clock gates and launching flops in the ECO stage
-  (`eco_last_swaps.tcl`, record 18), not at their cause. Three port
-  registers stay within 5 ps of the edge of their clock window.
+  (`eco_last_swaps.tcl`, record 18), not at their cause. In top run 39
+  they left one result port register outside its clock window (target
+  table above).
 * The global router binds only non-leaf clock nets to the clock layers
   (M4 and up). The top's global route stage therefore moves every clock
   net's long M2 and M3 guides two layers up before the detailed route
   (record 22), which the slice's flow does not do. The ECO's clock net
-  step stays for nets that still end low; it lifted none in top run 37.
+  step stays for nets that still end low; it lifted none in top run 39.
 * `pin_guides.tcl` (straight guides for the edge pin nets) and M8 in the
   global router's range are workarounds whose cause was not found.
 * An ECO route on the routed top now routes only the nets that it changed
@@ -138,9 +126,8 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   route on a pin without access point (DRT-1231) of a neighbouring net
   that the stage did not change, and the cause was not found (record 20),
   so the top's flow still has no buffer stage in `top-final`.
-* The power ratios miss their limits: idle 23.2% and quarter load 51.0%
-  on slice run 35 and top run 37 (record 22), 31.0% and 58.5% on the last
-  signed-off runs. At idle the top's clock tree draws most of the power,
+* The power ratios miss their limits (target table above). At idle the
+  top's clock tree draws most of the power,
   in delay buffers that pad the top's registers to the slices and in the
   leaf buffers of its free registers. Smaller tree cells cut the slices'
   idle power by half at the tree stage but added insertion delay and hold
@@ -198,17 +185,14 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   the data flow.
 * Since commit 1dfec5d `lk_valid` selects the intake's 64 data bits at
   their registers. With 400 ps of input delay and none at the minimum, the
-  path from `lk_valid` has 55.7 ps of setup slack at SS after the tree of
-  top run 37 while its hold needs about 100 ps more delay at FF, and the
-  tree stage's hold repair stopped there (RSZ-0064, -64.2 ps at
-  `u_intake.input_data[49]`). Top run 37 ends 11.6 ps short at that
-  register (record 22). The tree stage now buffers other endpoints at
-  single load pins after the repair (record 23), and top run 39's repair
-  still ends at -17.4 ps on `u_intake.input_data[48]` at its estimate.
+  path from `lk_valid` leaves little room between setup at SS and hold at
+  FF. The tree stage's hold repair of top run 39 ends at -17.4 ps on
+  `u_intake.input_data[48]` at its estimate (RSZ-0064); the routed top
+  meets hold after the ECO stage's swaps (record 23).
 * ECO routes on the routed top stopped on DRT-1231 at a pin of a
   neighbouring net, in the hold buffer stage's trial on top run 35 and in
-  the clock net step of top run 36. The cause was not found, so the last
-  hold misses of top run 37 were not mended by buffers (record 22).
+  the clock net step of top run 36. The cause was not found, so the top's
+  flow has no buffer stage after routing.
 
 ## Layout
 
