@@ -43,6 +43,8 @@ split_clock_leaves clk BUFx12_ASAP7_75t_L 75.0
 split_clock_leaves ring_clk BUFx12_ASAP7_75t_L 75.0
 align_port_clocks clk BUFx12_ASAP7_75t_L 15.0
 align_port_clocks ring_clk BUFx12_ASAP7_75t_L 15.0
+pull_late_port_clocks clk 15.0
+pull_late_port_clocks ring_clk 15.0
 estimate_parasitics -placement
 
 # Slew and capacitance

@@ -72,6 +72,23 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Port register clock pins of one clock, grouped by the clock net that
+# drives them: a dict of net name to pins
+proc port_register_groups {clock} {
+  set own [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set own [get_full_name $pin] 1
+  }
+  set groups [dict create]
+  foreach pin [port_register_clock_pins] {
+    if {![dict exists $own [get_full_name $pin]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend groups [$net getName] $pin
+  }
+  return $groups
+}
+
 # ----------------------------------------------------------------------------
 # Port registers against the register mean
 # ----------------------------------------------------------------------------
@@ -84,17 +101,7 @@ proc mean_arrival {pins} {
 # is within the tolerance of the mean at the slow corner.
 proc align_port_clocks {clock buffer_cell tolerance} {
   set mean [register_mean_arrival $clock]
-  set own [dict create]
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    dict set own [get_full_name $pin] 1
-  }
-  set groups [dict create]
-  foreach pin [port_register_clock_pins] {
-    if {![dict exists $own [get_full_name $pin]]} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} continue
-    dict lappend groups [$net getName] $pin
-  }
+  set groups [port_register_groups $clock]
 
   set added 0
   set late 0
@@ -116,6 +123,82 @@ proc align_port_clocks {clock buffer_cell tolerance} {
     incr index
   }
   utl::info FLW 981 "clocks: $clock, $added buffers ahead of early port registers in $index clock nets, $late port registers late by more than $tolerance ps"
+}
+
+# ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+
+# The tree builder ends some gated branches late: in top run 39 it put three
+# delay buffers ahead of the result path's output valid gate, whose one
+# register then reached 60.5 ps after the register mean at this stage, and
+# the leaf split above puts a buffer stage ahead of the output data
+# registers (66.3 ps). Sign-off then found the valid register 61.4 ps from
+# the mean against its 44.45 ps. A group of port registers on one clock net
+# that arrives late by more than the tolerance has the clock input of the
+# cell that drives that net (a tree buffer or a clock gate) moved to the
+# input net of the buffer that drives it, which takes one buffer out of its
+# path. This repeats while the group is late, up to four buffers, and a
+# move that leaves the group early by more than the tolerance is undone.
+# Only plain buffers are skipped, never a clock gate or an inverter.
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_input_iterm {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+proc pull_late_port_clocks {clock tolerance} {
+  set mean [register_mean_arrival $clock]
+  set groups [port_register_groups $clock]
+
+  set moves 0
+  set late 0
+  set block [ord::get_db_block]
+  dict for {name pins} $groups {
+    set before [mean_arrival $pins]
+    if {$before <= $mean + $tolerance} continue
+    set steps {}
+    for {set step 0} {$step < 4} {incr step} {
+      if {[mean_arrival $pins] <= $mean + $tolerance} break
+      set driver [clock_net_driver [$block findNet $name]]
+      if {$driver eq "NULL"} break
+      set gate [$driver getInst]
+      if {![regexp {^(BUF|ICG)} [[$gate getMaster] getName]]} break
+      set input [clock_input_iterm $gate]
+      if {$input eq "NULL"} break
+      set feed [clock_net_driver [$input getNet]]
+      if {$feed eq "NULL"} break
+      set buffer [$feed getInst]
+      if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
+      set upper [[$buffer findITerm A] getNet]
+      set lower [$input getNet]
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      if {[mean_arrival $pins] < $mean - $tolerance} {
+        $input disconnect
+        $input connect $lower
+        estimate_parasitics -placement
+        break
+      }
+      lappend steps [$buffer getName]
+      incr moves
+    }
+    set after [mean_arrival $pins]
+    if {$after > $mean + $tolerance} { incr late [llength $pins] }
+    utl::info FLW 1065 [format "clocks: %d port registers on %s from %.1f to %.1f ps, mean %.1f ps, %d buffers skipped (%s)" \
+      [llength $pins] $name $before $after $mean [llength $steps] [join $steps ", "]]
+  }
+  utl::info FLW 1066 "clocks: $clock, $moves clock inputs moved up the tree for late port registers, $late port registers still late by more than $tolerance ps"
 }
 
 # ----------------------------------------------------------------------------

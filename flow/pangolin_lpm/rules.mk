@@ -73,10 +73,12 @@ top-route: top-views
 # which needs no new wires, first on data paths and then, for the last
 # slew, slack and port window misses, on clock buffers, clock gates and
 # launching flops. It then respaces the grid's V6 via arrays and moves each
-# edge pin whose wire jogs at the die edge onto the wire's track. Last, the
+# edge pin whose wire jogs at the die edge onto the wire's track. Next, the
 # leaf clock nets that drive a clock pin within 3 ps of the specification's
 # 60 ps slew limit at the typical corner are routed again on M4 and M5
 # (eco_clock_nets.tcl), and the slew is read again, failing over the limit.
+# Then the signal nets that the router's checker finds too close to a
+# supply net are routed again (eco_supply_spacing.tcl).
 # It reads 5_3_fillcell.odb, and its result replaces 5_route.odb for the
 # finish stage.
 TOP_CLOCK_SLEW = SLEW_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
@@ -89,7 +91,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
   $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl $(TOP_REPO)/flow/scripts/eco_last_swaps.tcl $(TOP_REPO)/flow/scripts/eco_load.tcl \
   $(TOP_REPO)/flow/pangolin_lpm/eco_pdn_vias.tcl $(TOP_REPO)/flow/pangolin_lpm/eco_pin_tracks.tcl \
   $(TOP_REPO)/flow/scripts/report_clock_slew.tcl $(TOP_REPO)/flow/scripts/eco_clock_nets.tcl \
-  $(TOP_REPO)/flow/scripts/eco_guides.tcl
+  $(TOP_REPO)/flow/scripts/eco_guides.tcl $(TOP_REPO)/flow/scripts/eco_supply_spacing.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -106,6 +108,9 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
 	cd $(TOP_REPO) && SLEW_CHECK=1 SLEW_ODB=$(TOP_RESULTS)/5_4_eco.odb SLEW_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
 	  SLEW_NETS=$(TOP_RESULTS)/5_4_eco_clock_nets_after.txt $(TOP_CLOCK_SLEW) > $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log 2>&1; \
 	  status=$$?; grep report_clock_slew: $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log; exit $$status
+	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
+	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=2 \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_supply_spacing.tcl RUN_LOG_NAME_STEM=5_4_eco_supply
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc

@@ -105,25 +105,8 @@ if {[llength $nets] == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
-# The threshold swaps of the stages before can bring masters that no cell
-# had at the first route, whose pins have no stored access points: their
-# nets stopped the route with DRT-0218 in top run 36. Access points are
-# therefore computed first, with every net still in the router's view, and
-# the route then takes the stored ones (eco_guides.tcl).
-source $::env(ECO_DRT_TCL)
-pin_access
-lassign [eco_hold_nets $block $nets] held kept
-set drt_args {-no_pin_access}
-if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
-  lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITER)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt -verbose 1 {*}$drt_args
-
-eco_release_nets $held $kept
-lassign [eco_route_markers $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt $nets] markers all_markers
-set open {}
+lassign [eco_route_nets $block $nets $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt] markers all_markers open
 foreach net $nets {
-  if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
   utl::info FLW 1045 "eco clock nets: [$net getName], wire after (um) [eco_length_text [eco_layer_length $net]]"
 }
 utl::info FLW 1046 "eco clock nets: [llength $nets] nets routed again, $markers router markers on them ($all_markers in all), [llength $open] without wires"

@@ -381,3 +381,34 @@ proc eco_route_markers {report nets} {
   }
   return [list $ours $total]
 }
+
+# ============================================================================
+# Route of the given nets
+# ============================================================================
+
+# Routes the nets given (their guides written, their wires destroyed) with
+# every other signal net held, and returns {ours total open}: the router's
+# markers that involve them, all its markers, and the names of those left
+# without wires. The threshold swaps of an ECO stage can bring masters that
+# no cell had at the first route, whose pins have no stored access points:
+# their nets stopped the route with DRT-0218 in top run 36. Access points
+# are therefore computed first, with every net still in the router's view,
+# and the route then takes the stored ones. ECO_DRT_TCL (the layer range)
+# is sourced first, and ECO_DRT_END_ITER, where set, ends the route.
+proc eco_route_nets {block nets report} {
+  source $::env(ECO_DRT_TCL)
+  pin_access
+  lassign [eco_hold_nets $block $nets] held kept
+  set drt_args {-no_pin_access}
+  if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
+    lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITER)
+  }
+  detailed_route -output_drc $report -verbose 1 {*}$drt_args
+  eco_release_nets $held $kept
+  lassign [eco_route_markers $report $nets] ours total
+  set open {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  return [list $ours $total $open]
+}

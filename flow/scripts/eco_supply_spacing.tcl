@@ -1,0 +1,142 @@
+# ============================================================================
+# eco_supply_spacing.tcl : signal nets too close to the supply routed again
+# ============================================================================
+#
+# Runs on 5_4_eco.odb as the ECO stage's last step, and writes it back. The
+# detailed router of top run 39 ended with four M3 spacing markers between
+# signal nets and the VSS pads of the grid's M2 to M7 via stacks in the
+# spine, and sign-off's routing and DRC checks found those and one more on
+# M4 (run record 23). The router's checker (drt::check_drc) over the whole
+# die reports all five on the final database of that run, among some 290
+# markers of its own between signal nets and the slices' obstructions or
+# between signal nets, which sign-off does not report.
+#
+# The step runs that checker over the die, takes each signal net that a
+# marker places against a supply net, and routes those nets again: they
+# lose their wires and keep their guides, every other signal net is held
+# as fixed shapes (eco_guides.tcl), and the router runs its first passes
+# only (ECO_DRT_END_ITER), in which it may move only the nets that it
+# routes. The stage fails on any marker of the route that involves a routed
+# net, any routed net left without wires, or any marker between a signal
+# net and a supply net when the checker runs over the die again. It then
+# extracts the new wires and reports slack at both corners, and fails on a
+# negative slack.
+#
+# Options (environment):
+#   ECO_DRT_TCL        sourced before the detailed route (layer range)
+#   ECO_DRT_END_ITER   the detailed router's last pass
+#   ECO_SPEF           parasitics of the database read (eco_load.tcl)
+
+set eco_database 5_4_eco.odb
+set eco_sdc      5_4_eco.sdc
+set eco_required {ECO_DRT_TCL RCX_RULES}
+source [file dirname [info script]]/eco_load.tcl
+
+# Signal nets that the checker's report places against a supply net.
+# Returns {names markers all}: the signal nets' database names, the number
+# of such markers and the number of all markers. A report that cannot be
+# read, a net that the design has not, or a marker without its source line
+# stops the step.
+proc supply_marker_nets {block report} {
+  if {![file readable $report]} { utl::error FLW 1067 "eco supply spacing: $report cannot be read" }
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set names [dict create]
+  set markers 0
+  set types 0
+  set sources_read 0
+  foreach line $lines {
+    if {[string match "violation type:*" $line]} {
+      incr types
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      incr sources_read
+      set supply 0
+      set signals {}
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        # The report writes names as the database holds them, escapes and all
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { utl::error FLW 1068 "eco supply spacing: the report names net $name, which the design has not" }
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+          set supply 1
+        } else {
+          lappend signals $name
+        }
+      }
+      if {$supply && [llength $signals]} {
+        incr markers
+        foreach name $signals { dict set names $name 1 }
+      }
+    }
+  }
+  if {$types != $sources_read} {
+    utl::error FLW 1069 "eco supply spacing: $report has $types markers but $sources_read source lines"
+  }
+  return [list [dict keys $names] $markers $types]
+}
+
+# The checker over the die, on every routing layer (the grid's straps reach
+# M9); the block's own layer range is put back afterwards.
+proc supply_check {block report} {
+  set top_layer [$block getMaxRoutingLayer]
+  $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+  drt::check_drc -output_file $report
+  $block setMaxRoutingLayer $top_layer
+  return [supply_marker_nets $block $report]
+}
+
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [supply_check $block $::env(REPORTS_DIR)/5_4_eco_supply_before.rpt] names markers all
+utl::info FLW 1070 [format "eco supply spacing: %d of %d checker markers between signal and supply nets, on %d signal nets: %s; setup %.1f ps, hold %.1f ps before" \
+  $markers $all [llength $names] [join $names ", "] $setup_before $hold_before]
+if {[llength $names] == 0} {
+  # The wires are unchanged, so the input parasitics serve
+  file copy -force $spef $::env(RESULTS_DIR)/5_4_eco_supply.spef
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+source [file dirname [info script]]/eco_guides.tcl
+
+set nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  set guides [eco_guides $net]
+  if {[llength $guides] == 0} { utl::error FLW 1071 "eco supply spacing: $name has no guides" }
+  utl::info FLW 1072 "eco supply spacing: $name, wire before (um) [eco_length_text [eco_layer_length $net]], [llength $guides] guides"
+  eco_write_guides $net $guides
+  lappend nets $net
+}
+
+lassign [eco_route_nets $block $nets $::env(REPORTS_DIR)/5_4_eco_supply_drc.rpt] ours route_markers open
+foreach net $nets {
+  utl::info FLW 1073 "eco supply spacing: [$net getName], wire after (um) [eco_length_text [eco_layer_length $net]]"
+}
+utl::info FLW 1074 "eco supply spacing: [llength $nets] nets routed again, $ours router markers on them ($route_markers in all), [llength $open] without wires"
+if {$ours > 0 || [llength $open] > 0} {
+  utl::error FLW 1075 "eco supply spacing: the route left $ours markers and nets without wires: $open"
+}
+
+# ============================================================================
+# Checks with the new wires
+# ============================================================================
+
+lassign [supply_check $block $::env(REPORTS_DIR)/5_4_eco_supply_after.rpt] names_after markers_after all_after
+utl::info FLW 1076 "eco supply spacing: after the route, $markers_after of $all_after checker markers between signal and supply nets"
+if {$markers_after > 0} {
+  utl::error FLW 1077 "eco supply spacing: markers between signal and supply nets remain on [join $names_after {, }]"
+}
+
+lassign [eco_write_and_time $::env(RESULTS_DIR)/5_4_eco_supply.spef] setup hold
+utl::info FLW 1078 [format "eco supply spacing: setup %.1f ps, hold %.1f ps after (%.1f, %.1f before)" \
+  $setup $hold $setup_before $hold_before]
+if {$setup < 0 || $hold < 0} {
+  utl::error FLW 1079 "eco supply spacing: slack below zero after the route"
+}
