@@ -195,8 +195,10 @@ proc eco_length_text {lengths} {
 # its wire's segments, vias and patches copied into a special wire.
 # The wire is detached from the net and kept. Returns {held kept}, with
 # held {net wire_length wire guides ...} and kept {net wire_length copy
-# ...} for eco_release_nets.
-proc eco_hold_nets {block keep} {
+# ...} for eco_release_nets. Where regions (boxes {xl yl xh yh} in database
+# units) are given, they take the place of the routed nets' guides in the
+# choice of neighbours.
+proc eco_hold_nets {block keep {regions {}}} {
   set skip [dict create]
   foreach net $keep { dict set skip [$net getName] 1 }
   # Neighbours stay in the router's view with their wires, so that its
@@ -204,15 +206,18 @@ proc eco_hold_nets {block keep} {
   # special shapes, a neighbour's M3 wire was left 1 corner spacing short
   # of a rerouted clock net, which sign-off's routing check found (top run
   # 34, run record 19). A neighbour is a net whose wire's box comes within
-  # two gcells of a guide of a net to route, its guides' box taken as its
-  # wire's.
+  # two gcells of a guide of a net to route (or of a region given), its
+  # guides' box taken as its wire's.
   set margin [expr {2 * max($::eco_pitch_x, $::eco_pitch_y)}]
-  set boxes {}
-  foreach net $keep {
-    foreach guide [eco_guides $net] {
-      lassign $guide layer xl yl xh yh
-      lappend boxes [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+  if {[llength $regions] == 0} {
+    foreach net $keep {
+      foreach guide [eco_guides $net] { lappend regions [lrange $guide 1 4] }
     }
+  }
+  set boxes {}
+  foreach region $regions {
+    lassign $region xl yl xh yh
+    lappend boxes [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
   }
   set all [lindex $boxes 0]
   foreach box $boxes {
@@ -395,10 +400,11 @@ proc eco_route_markers {report nets} {
 # are therefore computed first, with every net still in the router's view,
 # and the route then takes the stored ones. ECO_DRT_TCL (the layer range)
 # is sourced first, and ECO_DRT_END_ITER, where set, ends the route.
-proc eco_route_nets {block nets report} {
+# Regions, where given, choose the neighbours (eco_hold_nets).
+proc eco_route_nets {block nets report {regions {}}} {
   source $::env(ECO_DRT_TCL)
   pin_access
-  lassign [eco_hold_nets $block $nets] held kept
+  lassign [eco_hold_nets $block $nets $regions] held kept
   set drt_args {-no_pin_access}
   if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
     lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITER)

@@ -13,12 +13,14 @@
 #
 # The step runs that checker over the die, takes each signal net that a
 # marker places against a supply net, and routes those nets again: they
-# lose their wires and keep their guides, every other signal net is held
-# as fixed shapes (eco_guides.tcl), and the router runs its first passes
-# only (ECO_DRT_END_ITER), in which it may move only the nets that it
-# routes. The stage fails on any marker of the route that involves a routed
-# net, any routed net left without wires, or any marker between a signal
-# net and a supply net when the checker runs over the die again. It then
+# lose their wires and keep their guides, the signal nets within two
+# gcells of a marker stay in the router's view with their wires, every
+# other one is held as fixed shapes (eco_guides.tcl), and the router runs
+# its first passes only (ECO_DRT_END_ITER), in which it may move only the
+# nets that it routes. The stage fails on any marker of the route that
+# involves a routed net, any routed net left without wires, or, when the
+# checker runs over the die again, any marker between a signal net and a
+# supply net or between a routed net and another net. It then
 # extracts the new wires and reports slack at both corners, and fails on a
 # negative slack.
 #
@@ -32,25 +34,25 @@ set eco_sdc      5_4_eco.sdc
 set eco_required {ECO_DRT_TCL RCX_RULES}
 source [file dirname [info script]]/eco_load.tcl
 
-# Signal nets that the checker's report places against a supply net.
-# Returns {names markers all}: the signal nets' database names, the number
-# of such markers and the number of all markers. A report that cannot be
-# read, a net that the design has not, or a marker without its source line
+# The markers of a checker report, each {signals supply box}: the signal
+# nets' database names, 1 if a supply net is among its sources, and its box
+# {xl yl xh yh} in database units. A report that cannot be read, a net
+# that the design has not, or a marker without its source and box lines
 # stops the step.
-proc supply_marker_nets {block report} {
+proc checker_markers {block report} {
   if {![file readable $report]} { utl::error FLW 1067 "eco supply spacing: $report cannot be read" }
   set channel [open $report]
   set lines [split [read $channel] "\n"]
   close $channel
-  set names [dict create]
-  set markers 0
+  set dbu [$block getDbUnitsPerMicron]
+  set markers {}
   set types 0
-  set sources_read 0
+  set signals {}
+  set supply -1
   foreach line $lines {
     if {[string match "violation type:*" $line]} {
       incr types
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      incr sources_read
       set supply 0
       set signals {}
       foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -58,40 +60,46 @@ proc supply_marker_nets {block report} {
         set net [$block findNet $name]
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
         if {$net eq "NULL"} { utl::error FLW 1068 "eco supply spacing: the report names net $name, which the design has not" }
-        set name [$net getName]
         if {[$net getSigType] in {POWER GROUND}} {
           set supply 1
         } else {
-          lappend signals $name
+          lappend signals [$net getName]
         }
       }
-      if {$supply && [llength $signals]} {
-        incr markers
-        foreach name $signals { dict set names $name 1 }
-      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> xl yl xh yh]} {
+      if {$supply < 0} { utl::error FLW 1069 "eco supply spacing: $report has a box without a source line" }
+      lappend markers [list $signals $supply [lmap value [list $xl $yl $xh $yh] { expr {round($value * $dbu)} }]]
+      set supply -1
     }
   }
-  if {$types != $sources_read} {
-    utl::error FLW 1069 "eco supply spacing: $report has $types markers but $sources_read source lines"
+  if {$types != [llength $markers]} {
+    utl::error FLW 1069 "eco supply spacing: $report has $types markers but [llength $markers] with sources and a box"
   }
-  return [list [dict keys $names] $markers $types]
+  return $markers
 }
 
 # The checker over the die, on every routing layer (the grid's straps reach
 # M9); the block's own layer range is put back afterwards.
-proc supply_check {block report} {
+proc checker_run {block report} {
   set top_layer [$block getMaxRoutingLayer]
   $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
   drt::check_drc -output_file $report
   $block setMaxRoutingLayer $top_layer
-  return [supply_marker_nets $block $report]
+  return [checker_markers $block $report]
+}
+
+# Markers between a signal net and a supply net
+proc supply_markers {markers} {
+  return [lsearch -all -inline -index 1 $markers 1]
 }
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-lassign [supply_check $block $::env(REPORTS_DIR)/5_4_eco_supply_before.rpt] names markers all
+set markers [checker_run $block $::env(REPORTS_DIR)/5_4_eco_supply_before.rpt]
+set supply [supply_markers $markers]
+set names [lsort -unique [concat {*}[lmap marker $supply { lindex $marker 0 }]]]
 utl::info FLW 1070 [format "eco supply spacing: %d of %d checker markers between signal and supply nets, on %d signal nets: %s; setup %.1f ps, hold %.1f ps before" \
-  $markers $all [llength $names] [join $names ", "] $setup_before $hold_before]
+  [llength $supply] [llength $markers] [llength $names] [join $names ", "] $setup_before $hold_before]
 if {[llength $names] == 0} {
   # The wires are unchanged, so the input parasitics serve
   file copy -force $spef $::env(RESULTS_DIR)/5_4_eco_supply.spef
@@ -115,7 +123,14 @@ foreach name $names {
   lappend nets $net
 }
 
-lassign [eco_route_nets $block $nets $::env(REPORTS_DIR)/5_4_eco_supply_drc.rpt] ours route_markers open
+# The neighbours left in the router's view are the nets near the markers
+# only. Chosen near the routed nets' guides, 4,662 nets stayed in the
+# route on top run 39's database: the router's first pass over them took
+# 24 minutes on 8 threads, and its second had done 60% after 16 more. Any
+# marker that the new wires make with a held net is found by the checker
+# afterwards.
+set regions [lmap marker $supply { lindex $marker 2 }]
+lassign [eco_route_nets $block $nets $::env(REPORTS_DIR)/5_4_eco_supply_drc.rpt $regions] ours route_markers open
 foreach net $nets {
   utl::info FLW 1073 "eco supply spacing: [$net getName], wire after (um) [eco_length_text [eco_layer_length $net]]"
 }
@@ -128,10 +143,23 @@ if {$ours > 0 || [llength $open] > 0} {
 # Checks with the new wires
 # ============================================================================
 
-lassign [supply_check $block $::env(REPORTS_DIR)/5_4_eco_supply_after.rpt] names_after markers_after all_after
-utl::info FLW 1076 "eco supply spacing: after the route, $markers_after of $all_after checker markers between signal and supply nets"
-if {$markers_after > 0} {
-  utl::error FLW 1077 "eco supply spacing: markers between signal and supply nets remain on [join $names_after {, }]"
+# After the route, no marker may remain against a supply net, nor may a
+# routed net share a marker with another net
+set markers [checker_run $block $::env(REPORTS_DIR)/5_4_eco_supply_after.rpt]
+set supply [supply_markers $markers]
+set routed [dict create]
+foreach name $names { dict set routed $name 1 }
+set shared {}
+foreach marker $markers {
+  lassign $marker signals
+  if {[llength $signals] < 2} continue
+  foreach name $signals {
+    if {[dict exists $routed $name]} { lappend shared $marker; break }
+  }
+}
+utl::info FLW 1076 "eco supply spacing: after the route, [llength $supply] of [llength $markers] checker markers between signal and supply nets, [llength $shared] between a routed net and another net"
+if {[llength $supply] > 0 || [llength $shared] > 0} {
+  utl::error FLW 1077 "eco supply spacing: markers remain: [concat $supply $shared]"
 }
 
 lassign [eco_write_and_time $::env(RESULTS_DIR)/5_4_eco_supply.spef] setup hold
