@@ -78,7 +78,9 @@ top-route: top-views
 # 60 ps slew limit at the typical corner are routed again on M4 and M5
 # (eco_clock_nets.tcl), and the slew is read again, failing over the limit.
 # Then the signal nets that the router's checker finds too close to a
-# supply net are routed again (eco_supply_spacing.tcl).
+# supply net are routed again (eco_supply_spacing.tcl), in the router's
+# first two passes: in top run 40 its third pass stopped on a pin without
+# access point (DRT-1231) of a neighbouring net.
 # It reads 5_3_fillcell.odb, and its result replaces 5_route.odb for the
 # finish stage.
 TOP_CLOCK_SLEW = SLEW_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
@@ -109,7 +111,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
 	  SLEW_NETS=$(TOP_RESULTS)/5_4_eco_clock_nets_after.txt $(TOP_CLOCK_SLEW) > $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log 2>&1; \
 	  status=$$?; grep report_clock_slew: $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log; exit $$status
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
-	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=2 \
+	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=1 \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_supply_spacing.tcl RUN_LOG_NAME_STEM=5_4_eco_supply
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
