@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
   SLICE_ABSTRACT_DIR=$(TOP_SLICE_VIEWS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-eco-buffers-trial top-final top-band-report
+.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-eco-buffers-trial top-eco-supply-trial top-final top-band-report
 
 # ----------------------------------------------------------------------------
 # Tag SRAM view
@@ -77,10 +77,6 @@ top-route: top-views
 # leaf clock nets that drive a clock pin within 3 ps of the specification's
 # 60 ps slew limit at the typical corner are routed again on M4 and M5
 # (eco_clock_nets.tcl), and the slew is read again, failing over the limit.
-# Then the signal nets that the router's checker finds too close to a
-# supply net are routed again (eco_supply_spacing.tcl), in the router's
-# first two passes: in top run 40 its third pass stopped on a pin without
-# access point (DRT-1231) of a neighbouring net.
 # It reads 5_3_fillcell.odb, and its result replaces 5_route.odb for the
 # finish stage.
 TOP_CLOCK_SLEW = SLEW_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
@@ -93,7 +89,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
   $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl $(TOP_REPO)/flow/scripts/eco_last_swaps.tcl $(TOP_REPO)/flow/scripts/eco_load.tcl \
   $(TOP_REPO)/flow/pangolin_lpm/eco_pdn_vias.tcl $(TOP_REPO)/flow/pangolin_lpm/eco_pin_tracks.tcl \
   $(TOP_REPO)/flow/scripts/report_clock_slew.tcl $(TOP_REPO)/flow/scripts/eco_clock_nets.tcl \
-  $(TOP_REPO)/flow/scripts/eco_guides.tcl $(TOP_REPO)/flow/scripts/eco_supply_spacing.tcl
+  $(TOP_REPO)/flow/scripts/eco_guides.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -110,9 +106,6 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
 	cd $(TOP_REPO) && SLEW_CHECK=1 SLEW_ODB=$(TOP_RESULTS)/5_4_eco.odb SLEW_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
 	  SLEW_NETS=$(TOP_RESULTS)/5_4_eco_clock_nets_after.txt $(TOP_CLOCK_SLEW) > $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log 2>&1; \
 	  status=$$?; grep report_clock_slew: $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log; exit $$status
-	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
-	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=1 \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_supply_spacing.tcl RUN_LOG_NAME_STEM=5_4_eco_supply
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
@@ -134,6 +127,18 @@ top-eco-buffers-trial:
 	  ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
 	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=2 \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_trial
+
+# Supply spacing trial (run record 24). It is kept out of top-final: on top
+# run 40 its route stopped on a pin without access point (DRT-1231) of a
+# neighbouring net in its third pass, and with two passes it left the
+# spacing to the grid's via stack pads at two pins under an M7 strap. It
+# routes again the signal nets that the router's checker finds too close
+# to a supply net, and fails on any such marker left. It rewrites
+# 5_4_eco.odb, so it runs on a copy of the work folder named by TOP_WORK.
+top-eco-supply-trial:
+	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
+	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=1 \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_supply_spacing.tcl RUN_LOG_NAME_STEM=5_4_eco_supply_trial
 
 top-final: top-eco
 	$(TOP_ORFS) finish

@@ -2,8 +2,11 @@
 # eco_supply_spacing.tcl : signal nets too close to the supply routed again
 # ============================================================================
 #
-# Runs on 5_4_eco.odb as the ECO stage's last step, and writes it back. The
-# detailed router of top run 39 ended with four M3 spacing markers between
+# Runs on 5_4_eco.odb after the ECO stage (target top-eco-supply-trial, not
+# in top-final), and writes it back. On top run 40 it failed: with three
+# passes its route stopped on DRT-1231 at a neighbouring net's pin, and
+# with two it left the spacing markers at two pins under an M7 strap (run
+# record 24). The detailed router of top run 39 ended with four M3 spacing markers between
 # signal nets and the VSS pads of the grid's M2 to M7 via stacks in the
 # spine, and sign-off's routing and DRC checks found those and one more on
 # M4 (run record 23). The router's checker (drt::check_drc) over the whole
