@@ -482,7 +482,7 @@ the typical corner only.
 =============
 
 The block is not signed off. The slice passes the sign-off command on
-slice run 35; the top of the current RTL, top run 39 (run record 23),
+slice run 35; the top of the current RTL, top run 40 (run record 24),
 fails it. The items below are open. Their figures, each with the run that
 gave it, stand in the target table of the Pangolin-LPM README, and the
 open sign-off items and the targets that sign-off does not measure stand
@@ -491,12 +491,8 @@ in ``signoff/pending`` with theirs.
 ========================== ==============================================================================
 Item                       What is open
 ========================== ==============================================================================
-Top port window            Sign-off holds every register on a port path to within 5% of the period of
-                           the register mean. One result port register of the top, behind the
-                           result path's output valid gate, arrives outside that window
-Top routing and DRC        Spacing and end-of-line violations between VSS and signal nets on M3 and
-                           M4, at the top grid's via stacks in the spine, and the DRC markers of the
-                           M4 one
+Top routing                Spacing violations between VSS and signal nets on M3, at the pads of the
+                           top grid's M2 to M7 via stacks in the spine
 Top record                 The record check compares the top's power, excepted endpoints and
                            synthesized cells with the last signed-off top; the record is renewed
                            only once a top signs off
@@ -508,8 +504,8 @@ Quarter-load power         Standard-cell power at quarter load against 40% of fu
                            runs)
 Clock structure            The trees are the tree builder's with delay buffers, and port registers
                            are brought into their window after the tree by the flow (tree buffers
-                           ahead of early ones, threshold swaps of clock buffers and gates in the
-                           ECO stage), not by the tree's structure
+                           ahead of early ones, late ones moved up the tree, threshold swaps of
+                           clock buffers and gates in the ECO stage), not by the tree's structure
 ``scan_en`` hold           The ring domain's scan enables have no hold check (section 7)
 BIST fail bits             The bench holds ``rg_out_data`` in 2-state variables, so in gate simulation
                            an unknown bit on the ring output, a BIST fail bit included, reads as 0

@@ -101,6 +101,8 @@ top    37     bd7e689   routed, ECO   +3.7      0         -12.3      76        1
 top    38     d8a7036   global route  -         -         -          stopped   -      127,400 die  23
 top    39     1bbe381   clock tree    -         -         -17.4      -         -      127,400 die  23
 top    39     1bbe381   routed, ECO   +5.2      0         +3.4       76        176    127,400 die  23
+top    40     1bbe381   clock tree    -         -         -17.4      -         -      127,400 die  24
+top    40     1bbe381   routed, ECO   +2.8      0         +3.3       76        175    127,400 die  24
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -109,7 +111,7 @@ are not listed. Top runs 13 to 15 place the spine with fences by data flow
 (record 04, section 5), and their WNS, like run 16's, is with ``scan_en``
 held at 0. Run 16 is the committed flow, without fences. Slice run 18
 stopped at global route with overflow that did not converge (record 03).
-Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Top run 34 is top run 33's ECO database through the clock net step of commit 3033746 and the finish stage (record 19), and its figures are sign-off's. Slice run 33 and top run 35 are ``make signoff`` from a clean clone of commit e97ac9b (record 20); top run 35's DRC column gives the router's markers after its 20 passes, which its ECO stage removes, and its figures are sign-off's. Slice run 35 and top run 37 are ``make signoff``'s steps run by hand in the working checkout, the slice from the RTL of commit b3ff1a7 and the top from that of bd7e689, the top's finish stage run alone on the ECO database (record 22); their figures are sign-off's, and top run 37's DRC column gives the router's markers after its 20 passes. Top run 38 was stopped at its global route when the review of its reset handshake was reproduced, top run 39's tree-stage hold figure is the repair's own at its estimate, with the flow's 35 ps input margin, and its routed figures are sign-off's, with the router's markers after 20 passes in its DRC column (record 23). Slice
+Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Top run 34 is top run 33's ECO database through the clock net step of commit 3033746 and the finish stage (record 19), and its figures are sign-off's. Slice run 33 and top run 35 are ``make signoff`` from a clean clone of commit e97ac9b (record 20); top run 35's DRC column gives the router's markers after its 20 passes, which its ECO stage removes, and its figures are sign-off's. Slice run 35 and top run 37 are ``make signoff``'s steps run by hand in the working checkout, the slice from the RTL of commit b3ff1a7 and the top from that of bd7e689, the top's finish stage run alone on the ECO database (record 22); their figures are sign-off's, and top run 37's DRC column gives the router's markers after its 20 passes. Top run 38 was stopped at its global route when the review of its reset handshake was reproduced, top run 39's tree-stage hold figure is the repair's own at its estimate, with the flow's 35 ps input margin, and its routed figures are sign-off's, with the router's markers after 20 passes in its DRC column (record 23). Top run 40 is ``make top-final TOP_THREADS=12`` from commit 1197b63 (RTL of 1bbe381), its ECO stage ended without the supply spacing step that failed in it, as in commit 8dcead6, and its finish stage run by hand; its tree-stage hold figure is the repair's own estimate, its routed figures are sign-off's, and its DRC column gives the router's markers after 20 passes (record 24). Slice
 run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's
@@ -214,6 +216,8 @@ databases named in their titles (``make pictures``).
   top run 36 with slice run 34, placed, and routed as its ECO stage left
   it before the clock net step that stopped (``5_4_eco.odb``, record 21),
   drawn by the same script in the run's clone
+* ``pangolin_lpm_run40_routed.png``: top run 40 with slice run 35, routed
+  (``6_final.odb``, record 24), drawn by ``flow/scripts/layout_picture.py``
 * ``pangolin_lpm_run39_placed.png`` and ``pangolin_lpm_run39_routed.png``:
   top run 39 with slice run 35, placed with its clock tree (``4_cts.odb``)
   and routed (``6_final.odb``)

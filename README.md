@@ -13,10 +13,11 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 ![Routed block, top run 35 with slice run 33, the last signed-off top: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
 The block is **not** signed off. On the current RTL (commit 1bbe381) the
-slice signs off on the database of slice run 35, and the top, top run 39,
-meets setup and hold but fails sign-off on its clock window, routing, DRC
-and record checks; flat timing and the power ratios miss too (target table
-below, `signoff/pending`, record 23). The last commit whose `make signoff`
+slice signs off on the database of slice run 35, and the top, top run 40
+(flow of commit 8dcead6), meets setup, hold, its clock window and DRC but
+fails sign-off on four M3 spacing violations between VSS and signal nets
+and on the record check; flat timing and the power ratios miss too (target
+table below, `signoff/pending`, record 24). The last commit whose `make signoff`
 passed at both levels is e97ac9b (slice run 33 and top run 35, run record
 20). The hand-off views build and read back for runs 33 and 35 (`make
 handoff`, record 20) and were not rebuilt. CI runs the early checks from
@@ -24,31 +25,32 @@ the slice's global placement (`.ci/run`, `make -j 6 check`).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 35 is that of
-record 22 (slice RTL of commit b3ff1a7, unchanged since), and top run 39
-that of record 23 (RTL of commit 1bbe381). Figures that rest on
+record 22 (slice RTL of commit b3ff1a7, unchanged since), top run 39 that
+of record 23 (RTL of commit 1bbe381), and top run 40 that of record 24
+(the same RTL, flow of commit 8dcead6). Figures that rest on
 typical-only SRAM views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 39 (RTL 1bbe381) |
+| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 40 (RTL 1bbe381) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks, also with the bench and RTL of commit 1bbe381 | slice run 35, records 22 and 23 |
-| Setup and hold, top | met | met: setup +5.2 ps at SS, hold +3.4 ps at FF; **missed** port window: `u_result_path.release_valid` 61.4 ps from the mean against 44.45 ps; SIGNOFF FAIL (clocks, routing: seven spacing and end-of-line violations between VSS and signal nets on M3 and M4, drc: two M4.S.1 markers, record) | top run 39, record 23 |
-| Clock pin slew, top, typical corner | 60 ps | within the limit (sign-off `clocks`; 51.6 ps worst at the ECO stage's own reading) | top run 39, record 23 |
-| Flat timing across the hierarchy | met | **missed**: setup -8.8 ps at SS in `func` (slice 1's result port to the spine's port register) and hold -2.0 ps at FF in `func` and `shift`, both across the slice boundary | `make flat-timing` on top run 39 and slice run 35, record 23 |
-| SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 31,995 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 39 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 35 and top run 39 |
+| Setup and hold, top | met | met: setup +2.8 ps at SS, hold +3.3 ps at FF, every port register within its window; SIGNOFF FAIL (routing: four M3 spacing violations between VSS and scan enable nets; record) | top run 40, record 24 |
+| Clock pin slew, top, typical corner | 60 ps | within the limit (sign-off `clocks`; 51.7 ps worst at the ECO stage's own reading) | top run 40, record 24 |
+| Flat timing across the hierarchy | met | **missed**: setup -25.5 ps at SS in `func` (slice 7's `rsp_valid` to the configuration engine's slice word) and hold -0.9 ps at FF in `func` and `shift` (slice 1's result port to the spine's port register), both across the slice boundary | `make flat-timing` on top run 40 and slice run 35, record 24 |
+| SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 32,003 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 40 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 35 and top run 40 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
 | Idle standard-cell power | 15% of full load | 24.0%, missed (each level's power: specification, section 8.6) | `make power-final` on slice run 35 and top run 39, record 23 |
 | Quarter-load standard-cell power | 40% of full load | 51.6%, missed | the same netlists, record 23 |
 | Static IR drop at 1.25 times full load | 3% per rail | 1.963% VDD, 1.030% VSS summed over both levels (each level: specification, section 8.6; maps in `runs/`) | `make ir-maps` on top run 39 and slice run 35, record 23 |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 39, sign-off, records 22 and 23 |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 39 |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 40, sign-off, records 22 and 24 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 40 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
-| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 39 |
+| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 40 |
 | Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,284 logic cells placed | slice run 35 |
-| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,361 synthesized cells (RTL 1bbe381); 31,995 cells placed and routed | top run 39, sign-off `size` and `make slvt-check` |
+| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,361 synthesized cells (RTL 1bbe381); 32,003 cells placed and routed | top run 40, sign-off `size` and its `placed_cells` figure |
 
 The bench runs twelve tests on the RTL. In the CI run of commit 224bbd8,
 the bench, coverage and mutant checks passed at both levels; the whole
@@ -106,14 +108,22 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   placement.
 * The last misses of the top are mended by threshold swaps on clock
   buffers, clock gates and launching flops in the ECO stage
-  (`eco_last_swaps.tcl`, record 18), not at their cause. In top run 39
-  they left one result port register outside its clock window (target
-  table above).
+  (`eco_last_swaps.tcl`, record 18), and late port register groups are
+  moved up the tree at the tree stage (`pull_late_port_clocks`, record
+  24), not at their cause in the tree builder.
 * The global router binds only non-leaf clock nets to the clock layers
   (M4 and up). The top's global route stage therefore moves every clock
   net's long M2 and M3 guides two layers up before the detailed route
   (record 22), which the slice's flow does not do. The ECO's clock net
-  step stays for nets that still end low; it lifted none in top run 39.
+  step stays for nets that still end low; it lifted none in top run 40.
+* The top's grid joins the M2 rails to the M7 straps by via stacks whose
+  M3 pads are 0.52 um long. In the spine the router leaves spacing
+  markers between signal wires and those pads where flops sit across a
+  strap (four on scan enable fan-out nets in top run 40, seven in top run
+  39). The router's checker (`drt::check_drc`) finds them on the routed
+  database, but routing the nets again did not clear them (trial target
+  `top-eco-supply-trial`, record 24); no placement keep-out along the
+  straps was tried.
 * `pin_guides.tcl` (straight guides for the edge pin nets) and M8 in the
   global router's range are workarounds whose cause was not found.
 * An ECO route on the routed top now routes only the nets that it changed
@@ -191,8 +201,9 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   meets hold after the ECO stage's swaps (record 23).
 * ECO routes on the routed top stopped on DRT-1231 at a pin of a
   neighbouring net, in the hold buffer stage's trial on top run 35 and in
-  the clock net step of top run 36. The cause was not found, so the top's
-  flow has no buffer stage after routing.
+  the clock net step of top run 36, and in the supply spacing step of top
+  run 40 (record 24). The cause was not found, so the top's flow has no
+  buffer stage and no supply spacing step after routing.
 
 ## Layout
 
