@@ -670,32 +670,32 @@ shows that its timing is unchanged.
 
 The power figures below are standard-cell power at the typical corner,
 SRAMs apart, from the testbench's ``workload``, ``idle`` and ``quarter``
-runs on the final netlists of slice run 35 and top run 39 with their
-extracted parasitics (``make power-final``, run record 23). The parasitics
+runs on the final netlists of slice run 35 and top run 40 with their
+extracted parasitics (``make power-final``, run record 24). The parasitics
 annotate 98.7% of the slices' drivers (178,496 of 180,832) and 96.5% of
-the top's (31,158 of 32,290), and the simulation of the same netlists
-annotates the activity of 797,933 pins and leaves 453. The slice figure is
+the top's (31,166 of 32,298), and the simulation of the same netlists
+annotates the activity of 797,949 pins and leaves 453. The slice figure is
 the eight slices together.
 
 =============== ============ ============ ============ ============ ============
 Run             Slices, mW   Top, mW      Block, mW    Share        Limit
 =============== ============ ============ ============ ============ ============
-Full load       15.523       12.157       27.680       100%         -
-Idle            1.665        4.970        6.635        24.0%        15%
-Quarter load    7.131        7.146        14.277       51.6%        40%
+Full load       15.523       12.178       27.700       100%         -
+Idle            1.665        4.982        6.648        24.0%        15%
+Quarter load    7.131        7.158        14.289       51.6%        40%
 =============== ============ ============ ============ ============ ============
 
 With the SRAM estimates above and the standard cells at 1.25 times full
 load, the static drop on the final databases of slice run 35 and top run
-39 (``make ir-maps``, run record 23) is as listed below. The maps, with
+40 (``make ir-maps``, run record 24) is as listed below. The maps, with
 their colour scale in mV and the worst point marked, are in ``runs/``
 (``ir_lpm_slice_VDD.png`` and the like).
 
 =============== ============ ============ ============ ============
 Rail            Slice        Top          Sum          Limit
 =============== ============ ============ ============ ============
-VDD             0.456%       1.507%       1.963%       3.0%
-VSS             0.260%       0.770%       1.030%       3.0%
+VDD             0.456%       1.506%       1.962%       3.0%
+VSS             0.260%       0.771%       1.031%       3.0%
 =============== ============ ============ ============ ============
 
 The slice stays within its share of 0.5% at 1.25 times full load on both

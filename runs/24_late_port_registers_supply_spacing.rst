@@ -8,7 +8,8 @@ end-of-line violations between VSS and signal nets. Both were traced on
 top run 39's databases, and the top's flow gained a step for each: the
 tree stage moves late port registers up the tree, and the ECO stage routes
 again the signal nets that the router's checker finds too close to a
-supply net. Top run 40 lays the top out with both. The slice's RTL and
+supply net. Top run 40 lays the top out with both; the second failed in
+it and is now a trial target outside the flow. The slice's RTL and
 flow did not change. All figures rest on the typical-only SRAM views, and
 the top's also on a slice Liberty view, so they are estimates.
 
@@ -173,9 +174,11 @@ setup -25.5 ps at SS in ``func`` across the boundary, from slice 7's
 ``rsp_valid`` to ``u_config.slice_word[11]`` (the same path family as top
 run 39's -8.8 ps), and hold -0.9 ps at FF in ``func`` and ``shift``, from
 slice 1's result port registers to ``g_port[1].u_port.result_data``.
-``make power-final`` and ``make ir-maps`` were started on top run 40 and
-had not ended when this record was written; the power and drop figures
-in the README and ``signoff/pending`` are those of top run 39 (record 23).
+``make power-final`` gives 24.0% at idle and 51.6% at quarter load (limits
+15% and 40%; full load 27.700 mW, 15.523 of it in the slices), as in top
+run 39. ``make ir-maps`` passes: 1.962% on VDD and 1.031% on VSS summed
+over both levels at 1.25 times full load (top 1.506% and 0.771%, slice
+0.456% and 0.260%).
 
 5 Open and unchecked
 ====================

@@ -226,6 +226,6 @@ databases named in their titles (``make pictures``).
   and routed (``6_final.odb``, record 22)
 * ``ir_lpm_slice_VDD.png``, ``ir_lpm_slice_VSS.png``,
   ``ir_pangolin_lpm_VDD.png`` and ``ir_pangolin_lpm_VSS.png``: static drop
-  at 1.25 times full load on slice run 35 and top run 39 (record 23), drawn by
+  at 1.25 times full load on slice run 35 and top run 40 (record 24), drawn by
   ``flow/ir/draw_map.py`` (``make ir-maps``), colour scale in mV, worst
   point marked

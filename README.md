@@ -42,9 +42,9 @@ typical-only SRAM views or on a slice Liberty view are estimates.
 | SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 32,003 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 40 |
 | Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 35 and top run 40 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 24.0%, missed (each level's power: specification, section 8.6) | `make power-final` on slice run 35 and top run 39, record 23 |
-| Quarter-load standard-cell power | 40% of full load | 51.6%, missed | the same netlists, record 23 |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.963% VDD, 1.030% VSS summed over both levels (each level: specification, section 8.6; maps in `runs/`) | `make ir-maps` on top run 39 and slice run 35, record 23 |
+| Idle standard-cell power | 15% of full load | 24.0%, missed (each level's power: specification, section 8.6) | `make power-final` on slice run 35 and top run 40, record 24 |
+| Quarter-load standard-cell power | 40% of full load | 51.6%, missed | the same netlists, record 24 |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.962% VDD, 1.031% VSS summed over both levels (each level: specification, section 8.6; maps in `runs/`) | `make ir-maps` on top run 40 and slice run 35, record 24 |
 | BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 40, sign-off, records 22 and 24 |
 | Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 40 |
 | No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
