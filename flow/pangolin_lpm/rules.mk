@@ -131,7 +131,8 @@ top-eco-buffers-trial:
 # Supply spacing trial (run record 24). It is kept out of top-final: on top
 # run 40 its route stopped on a pin without access point (DRT-1231) of a
 # neighbouring net in its third pass, and with two passes it left the
-# spacing to the grid's via stack pads at two pins under an M7 strap. It
+# spacing markers to the grid's via stack pads beside flops placed across
+# an M7 strap. It
 # routes again the signal nets that the router's checker finds too close
 # to a supply net, and fails on any such marker left. It rewrites
 # 5_4_eco.odb, so it runs on a copy of the work folder named by TOP_WORK.
