@@ -625,3 +625,32 @@ The tree stage's hold repair and the ECO stage of top run 37::
     [INFO FLW-1020] last swaps: after setup 8.2 ps, hold -14.8 ps
     [INFO FLW-1024] last swaps: 4 clock swaps, 14 port registers outside the window, worst 47.0 ps
     report_clock_slew: 6212 clock pins, worst 59.2 ps at u_tcam_pair.g_stage[9].tag[5]$_DFF_P_/CLK
+
+
+19 Top run 40 with slice run 35
+===============================
+
+Top run 40 (RTL of commit 1bbe381, flow of commit 8dcead6, record 24). The
+tree stage's late port register step (``make top-final`` log)::
+
+    [INFO FLW-1065] clocks: 1 port registers on leaf_clk_17070 from 854.0 to 803.2 ps, mean 788.3 ps, 1 buffers skipped (clkbuf_2_0_0_u_result_path.output_data_clk)
+    [INFO FLW-1065] clocks: 1 port registers on u_result_path.output_valid_clk from 848.3 to 798.2 ps, mean 788.3 ps, 2 buffers skipped (delaybuf_114_clk, delaybuf_113_clk)
+    [INFO FLW-1066] clocks: clk, 3 clock inputs moved up the tree for late port registers, 0 port registers still late by more than 15.0 ps
+
+The sign-off run (``signoff run signoff/pangolin_lpm.toml -j 12``, run
+before this record removed the port window and DRC rows from
+``signoff/pending``; paths shortened)::
+
+    PASS  slack        36 of 36 items passed, 82 s
+    FAIL  clocks       16 of 17 items passed, 284 s
+      fail pending/port_skew/*: nothing fails under the pending row pangolin_lpm:clocks:port_skew/*: remove the row
+    OPEN  routing      5 of 6 items passed, 497 s
+      fail rules/Metal_Spacing/M3: 4 in .../routing/violations.txt: VSS and net6714 at 192.357 118.824 um, VSS and net6714 at 192.465 118.776 um, VSS and net6719 at 192.645 120.936 um and 1 more
+    FAIL  drc          3 of 4 items passed, 1500 s
+      fail pending/rule/*: nothing fails under the pending row pangolin_lpm:drc:rule/*: remove the row
+    OPEN  record       20 of 23 items passed, 0 s
+      fail excepted_endpoints: 3922, recorded as 3751 (within 0.02)
+      fail power_mw: 107.98, recorded as 111.76 (within 2.24)
+      fail synth_cells: 25361, recorded as 24854 (within 497)
+    figures: ... synth_cells=25361 ... power_mw=107.98 period_ns=0.889 setup_slack_ns=0.002769 hold_slack_ns=0.003319 ...
+    SIGNOFF FAIL pangolin_lpm (not signed off): 26 passed; failed: drc, clocks; open: routing, record; not applicable: frozen, antenna, rebuilt, faults

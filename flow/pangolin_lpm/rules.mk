@@ -132,10 +132,10 @@ top-eco-buffers-trial:
 # run 40 its route stopped on a pin without access point (DRT-1231) of a
 # neighbouring net in its third pass, and with two passes it left the
 # spacing markers to the grid's via stack pads beside flops placed across
-# an M7 strap. It
-# routes again the signal nets that the router's checker finds too close
-# to a supply net, and fails on any such marker left. It rewrites
-# 5_4_eco.odb, so it runs on a copy of the work folder named by TOP_WORK.
+# an M7 strap. It routes again the signal nets that the router's checker
+# finds too close to a supply net, and fails on any such marker left. It
+# rewrites 5_4_eco.odb, so it runs on a copy of the work folder named by
+# TOP_WORK.
 top-eco-supply-trial:
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
 	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=1 \

@@ -5,14 +5,16 @@
 # Runs on 5_4_eco.odb after the ECO stage (target top-eco-supply-trial, not
 # in top-final), and writes it back. On top run 40 it failed: with three
 # passes its route stopped on DRT-1231 at a neighbouring net's pin, and
-# with two it left the spacing markers at two pins under an M7 strap (run
-# record 24). The detailed router of top run 39 ended with four M3 spacing markers between
-# signal nets and the VSS pads of the grid's M2 to M7 via stacks in the
-# spine, and sign-off's routing and DRC checks found those and one more on
-# M4 (run record 23). The router's checker (drt::check_drc) over the whole
-# die reports all five on the final database of that run, among some 290
-# markers of its own between signal nets and the slices' obstructions or
-# between signal nets, which sign-off does not report.
+# with two it left the spacing markers beside flops placed across an M7
+# strap (run record 24). The detailed router of top run 39 ended with four
+# M3 spacing markers and one end-of-line marker between signal nets and the
+# VSS pads of the grid's M2 to M7 via stacks in the spine, and sign-off's
+# routing check found seven (one more spacing on M4 and one more
+# end-of-line), with DRC markers at the M4 one (run record 23). The
+# router's checker (drt::check_drc) over the whole die reports all seven
+# on the final database of that run, among 296 markers; the other 289 lie
+# between signal nets and the slices' obstructions or between signal nets,
+# and sign-off did not report them.
 #
 # The step runs that checker over the die, takes each signal net that a
 # marker places against a supply net, and routes those nets again: they

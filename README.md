@@ -25,9 +25,8 @@ the slice's global placement (`.ci/run`, `make -j 6 check`).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Slice run 35 is that of
-record 22 (slice RTL of commit b3ff1a7, unchanged since), top run 39 that
-of record 23 (RTL of commit 1bbe381), and top run 40 that of record 24
-(the same RTL, flow of commit 8dcead6). Figures that rest on
+record 22 (slice RTL of commit b3ff1a7, unchanged since), and top run 40
+that of record 24 (RTL of commit 1bbe381, flow of commit 8dcead6). Figures that rest on
 typical-only SRAM views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
@@ -196,9 +195,9 @@ Commit 1704d99 adds the crossings' Gray step assertions.
 * Since commit 1dfec5d `lk_valid` selects the intake's 64 data bits at
   their registers. With 400 ps of input delay and none at the minimum, the
   path from `lk_valid` leaves little room between setup at SS and hold at
-  FF. The tree stage's hold repair of top run 39 ends at -17.4 ps on
+  FF. The tree stage's hold repair of top run 40 ends at -17.4 ps on
   `u_intake.input_data[48]` at its estimate (RSZ-0064); the routed top
-  meets hold after the ECO stage's swaps (record 23).
+  meets hold after the ECO stage's swaps (record 24).
 * ECO routes on the routed top stopped on DRT-1231 at a pin of a
   neighbouring net, in the hold buffer stage's trial on top run 35 and in
   the clock net step of top run 36, and in the supply spacing step of top
