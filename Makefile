@@ -18,9 +18,10 @@ all: check
 # ============================================================================
 # Lock, design, bench and coverage at both levels, mutants, the slice flow through
 # global placement with its constraint, macro, supply, floorplan and scan
-# checks, and the early constraint checks of both levels.
+# checks, the early constraint checks of both levels, and the M3 spacing
+# check on its bad and clean layouts.
 
-check: bench mutants slice-ci early
+check: bench mutants slice-ci early m3-spacing-selftest
 
 # ============================================================================
 # Function
@@ -114,7 +115,7 @@ SIGNOFF_STEPS       := $(BUILD)/signoff/steps
 SIGNOFF_SLICE_JOBS  ?= 3
 SIGNOFF_TOP_THREADS ?= 12
 OWN_CHECKS          := slice-clock-report top-clock-report scan-sim reset-sim reset-windows \
-                       slvt-check gating-check power-final ir-maps
+                       slvt-check gating-check power-final ir-maps m3-spacing
 ALL_CHECKS          := $(OWN_CHECKS) flat-timing
 
 signoff:

@@ -132,3 +132,11 @@ export SLICE_SDC              = $(PROJECT_ROOT)/constraints/lpm_slice.sdc
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT   = 100
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# The manual's M3 short-edge spacing (tip to side 25 nm) as a router rule,
+# which the kit's technology gives only for line ends under 25 nm.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/m3_short_edges.tcl

@@ -79,6 +79,9 @@ export TOP_M7_STRAPS = 0.544 10.0 2.5
 
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
+# No cell under the M7 straps' via stacks (see strap_keepout.tcl)
+export POST_PDN_TCL = $(TOP_FLOW)/strap_keepout.tcl
+
 # Every flop becomes its scan twin once the floorplan is made
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scripts/scan_swap.tcl
 

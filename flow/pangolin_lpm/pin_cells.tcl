@@ -70,6 +70,14 @@ proc row_free {taken row left right} {
   return 1
 }
 
+# Strap keep-out blockages (strap_keepout.tcl) by row
+set keepouts [dict create]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
+  dict lappend keepouts [[$blockage getBBox] yMin] $blockage
+}
+set freed 0
+
 # ----------------------------------------------------------------------------
 # Move
 # ----------------------------------------------------------------------------
@@ -132,6 +140,30 @@ foreach bterm [$block getBTerms] {
           if {![row_free $taken $row $left $right]} continue
           $inst setLocation $left [[$row getBBox] yMin]
           $inst setPlacementStatus FIRM
+          # A port cell under its pin may reach into a strap keep-out,
+          # and a fixed cell must stand in rows: the blockage gives way to
+          # the cell's span only
+          set y [[$row getBBox] yMin]
+          if {[dict exists $keepouts $y]} {
+            set kept {}
+            foreach blockage [dict get $keepouts $y] {
+              set area [$blockage getBBox]
+              lassign [list [$area xMin] [$area xMax] [$area yMax]] low high top
+              if {$low >= $right || $high <= $left} {
+                lappend kept $blockage
+                continue
+              }
+              odb::dbBlockage_destroy $blockage
+              incr freed
+              foreach part [list [list $low [expr {min($high, $left)}]] [list [expr {max($low, $right)}] $high]] {
+                lassign $part a b
+                if {$b - $a >= $site_width} {
+                  lappend kept [odb::dbBlockage_create $block $a $y $b $top]
+                }
+              }
+            }
+            dict set keepouts $y $kept
+          }
           $inst setDoNotTouch 1
           dict lappend taken [[$row getBBox] yMin] [list $left $right]
           set placed 1
@@ -149,4 +181,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 942 "pin cells: $moved cells fixed under $held pins over the slices, they and their nets kept from repair"
+utl::info FLW 1087 "pin cells: $freed strap keep-out blockages cut back to the span of a port cell"
 utl::info FLW 938 [format "pin cells: M1 bars at most %.3f um from their pin's track" [expr {$worst / double([$block getDbUnitsPerMicron])}]]

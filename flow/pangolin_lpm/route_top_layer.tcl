@@ -7,3 +7,6 @@
 # signal wire on M8, among the power straps, so the range goes back to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The manual's M3 short-edge spacing as a router rule, as in the slice
+source [file join [file dirname [info script]] .. scripts m3_short_edges.tcl]
