@@ -84,15 +84,21 @@ slice-route: slice-cts
 
 # The ECO swaps threshold-voltage flavours on the extracted routed database,
 # which needs no new wires, then buffers the hold paths that no swap can
-# slow, with their nets routed again. It reads 5_3_fillcell.odb, and its
+# slow, with their nets routed again, and last moves the cells whose M2 pins
+# under the grid's M3 pads left the router a spacing marker against the
+# supply, with their nets routed again. It reads 5_3_fillcell.odb, and its
 # result replaces 5_route.odb for the finish stage.
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_SCRIPTS)/eco_extract.tcl $(SLICE_SCRIPTS)/eco_vt_swap.tcl \
-  $(SLICE_SCRIPTS)/eco_load.tcl $(SLICE_SCRIPTS)/eco_hold_buffers.tcl
+  $(SLICE_SCRIPTS)/eco_load.tcl $(SLICE_SCRIPTS)/eco_hold_buffers.tcl $(SLICE_SCRIPTS)/eco_checker.tcl \
+  $(SLICE_SCRIPTS)/eco_pad_access.tcl
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc ECO_ROUTING_LAYERS="M2 M6" \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	ECO_SDC=$(SLICE_ROOT)/constraints/lpm_slice.sdc ECO_ROUTING_LAYERS="M2 M6" \
+	  ECO_SPEF=$(SLICE_RESULTS)/5_4_eco_hold.spef \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_pad_access.tcl RUN_LOG_NAME_STEM=5_4_eco_pad
 	test -f $@
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc

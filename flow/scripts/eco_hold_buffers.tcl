@@ -101,6 +101,8 @@ dict for {pin_object hold} $candidates {
 }
 utl::info FLW 974 "eco hold: [llength $pins] endpoints under $margin ps"
 if {[llength $pins] == 0 && [eco_env ECO_REPAIR_DESIGN] ne "1"} {
+    # The wires are unchanged, so the input parasitics serve the next step
+    file copy -force $spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     exit
 }

@@ -39,68 +39,12 @@ set eco_sdc      5_4_eco.sdc
 set eco_required {ECO_DRT_TCL RCX_RULES}
 source [file dirname [info script]]/eco_load.tcl
 
-# The markers of a checker report, each {signals supply box}: the signal
-# nets' database names, 1 if a supply net is among its sources, and its box
-# {xl yl xh yh} in database units. A report that cannot be read, a net
-# that the design has not, or a marker without its source and box lines
-# stops the step.
-proc checker_markers {block report} {
-  if {![file readable $report]} { utl::error FLW 1067 "eco supply spacing: $report cannot be read" }
-  set channel [open $report]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set dbu [$block getDbUnitsPerMicron]
-  set markers {}
-  set types 0
-  set signals {}
-  set supply -1
-  foreach line $lines {
-    if {[string match "violation type:*" $line]} {
-      incr types
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set supply 0
-      set signals {}
-      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-        # The report writes names as the database holds them, escapes and all
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { utl::error FLW 1068 "eco supply spacing: the report names net $name, which the design has not" }
-        if {[$net getSigType] in {POWER GROUND}} {
-          set supply 1
-        } else {
-          lappend signals [$net getName]
-        }
-      }
-    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> xl yl xh yh]} {
-      if {$supply < 0} { utl::error FLW 1069 "eco supply spacing: $report has a box without a source line" }
-      lappend markers [list $signals $supply [lmap value [list $xl $yl $xh $yh] { expr {round($value * $dbu)} }]]
-      set supply -1
-    }
-  }
-  if {$types != [llength $markers]} {
-    utl::error FLW 1069 "eco supply spacing: $report has $types markers but [llength $markers] with sources and a box"
-  }
-  return $markers
-}
-
-# The checker over the die, on every routing layer (the grid's straps reach
-# M9); the block's own layer range is put back afterwards.
-proc checker_run {block report} {
-  set top_layer [$block getMaxRoutingLayer]
-  $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
-  drt::check_drc -output_file $report
-  $block setMaxRoutingLayer $top_layer
-  return [checker_markers $block $report]
-}
-
-# Markers between a signal net and a supply net
-proc supply_markers {markers} {
-  return [lsearch -all -inline -index 1 $markers 1]
-}
+source [file dirname [info script]]/eco_checker.tcl
+set checker_label "eco supply spacing"
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set markers [checker_run $block $::env(REPORTS_DIR)/5_4_eco_supply_before.rpt]
+set markers [checker_run $block $::env(REPORTS_DIR)/5_4_eco_supply_before.rpt $checker_label]
 set supply [supply_markers $markers]
 set names [lsort -unique [concat {*}[lmap marker $supply { lindex $marker 0 }]]]
 utl::info FLW 1070 [format "eco supply spacing: %d of %d checker markers between signal and supply nets, on %d signal nets: %s; setup %.1f ps, hold %.1f ps before" \
@@ -150,7 +94,7 @@ if {$ours > 0 || [llength $open] > 0} {
 
 # After the route, no marker may remain against a supply net, nor may a
 # routed net share a marker with another net
-set markers [checker_run $block $::env(REPORTS_DIR)/5_4_eco_supply_after.rpt]
+set markers [checker_run $block $::env(REPORTS_DIR)/5_4_eco_supply_after.rpt $checker_label]
 set supply [supply_markers $markers]
 set routed [dict create]
 foreach name $names { dict set routed $name 1 }
