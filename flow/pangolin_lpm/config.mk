@@ -79,8 +79,10 @@ export TOP_M7_STRAPS = 0.544 10.0 2.5
 
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
-# No cell under the M7 straps' via stacks (see strap_keepout.tcl)
-export POST_PDN_TCL = $(TOP_FLOW)/strap_keepout.tcl
+# No cell under the M7 straps' via stacks (see strap_keepout.tcl), until
+# the fillers, which close the rows' wells under them
+export POST_PDN_TCL     = $(TOP_FLOW)/strap_keepout.tcl
+export PRE_FILLCELL_TCL = $(TOP_FLOW)/strap_keepout_fill.tcl
 
 # Every flop becomes its scan twin once the floorplan is made
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scripts/scan_swap.tcl

@@ -10,7 +10,8 @@
 # on each side and one row tall, keeps every cell out from under the
 # stacks: up to 0.756 um of every 5 um, 14.6% of the rows' area.
 # pin_cells.tcl removes the blockage of a row where a port cell must stand
-# under its pin.
+# under its pin, and strap_keepout_fill.tcl releases them all before the
+# fillers.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
