@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
   SLICE_ABSTRACT_DIR=$(TOP_SLICE_VIEWS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-eco-buffers-trial top-eco-supply-trial top-final top-band-report
+.PHONY: top-views top-synth top-floorplan top-place top-ir-grid top-cts top-clock-report top-scan-check top-route top-eco top-eco-supply-trial top-final top-band-report
 
 # ----------------------------------------------------------------------------
 # Tag SRAM view
@@ -77,8 +77,12 @@ top-route: top-views
 # leaf clock nets that drive a clock pin within 3 ps of the specification's
 # 60 ps slew limit at the typical corner are routed again on M4 and M5
 # (eco_clock_nets.tcl), and the slew is read again, failing over the limit.
-# It reads 5_3_fillcell.odb, and its result replaces 5_route.odb for the
-# finish stage.
+# Last, each endpoint still under TOP_HOLD_MARGIN gets hold buffers, and
+# only the nets that they change are routed again, for the router's first
+# two passes, with every other net held as fixed shapes; the step fails on
+# any router marker on those nets or a net without wires
+# (eco_hold_buffers.tcl). It reads 5_3_fillcell.odb, and its result
+# replaces 5_route.odb for the finish stage.
 TOP_CLOCK_SLEW = SLEW_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
   SLEW_LIBS="$$($(TOP_PRINT) print-TYPICAL_LIB_FILES | sed 's/^[A-Z_]*: //')" \
   SLEW_LIMIT_PS=60 SLEW_MARGIN_PS=3 \
@@ -89,7 +93,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
   $(TOP_REPO)/flow/scripts/eco_vt_swap.tcl $(TOP_REPO)/flow/scripts/eco_last_swaps.tcl $(TOP_REPO)/flow/scripts/eco_load.tcl \
   $(TOP_REPO)/flow/pangolin_lpm/eco_pdn_vias.tcl $(TOP_REPO)/flow/pangolin_lpm/eco_pin_tracks.tcl \
   $(TOP_REPO)/flow/scripts/report_clock_slew.tcl $(TOP_REPO)/flow/scripts/eco_clock_nets.tcl \
-  $(TOP_REPO)/flow/scripts/eco_guides.tcl
+  $(TOP_REPO)/flow/scripts/eco_guides.tcl $(TOP_REPO)/flow/scripts/eco_hold_buffers.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -106,27 +110,20 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_REPO)/flow/scr
 	cd $(TOP_REPO) && SLEW_CHECK=1 SLEW_ODB=$(TOP_RESULTS)/5_4_eco.odb SLEW_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
 	  SLEW_NETS=$(TOP_RESULTS)/5_4_eco_clock_nets_after.txt $(TOP_CLOCK_SLEW) > $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log 2>&1; \
 	  status=$$?; grep report_clock_slew: $(TOP_ECO_LOGS)/5_4_eco_clock_slew_after.log; exit $$status
+	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_GUIDES=1 \
+	  ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
+	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=1 \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 
 top-eco: top-route $(TOP_RESULTS)/5_4_eco.odb
 
-# Buffer stage trial (run records 13, 19 and 20). It is kept out of
-# top-final, since the swaps leave no hold miss on the routed top to mend.
-# It adds buffers at every endpoint under TOP_HOLD_TRIAL_MARGIN, routes
-# only the nets that they change, and fails on any router marker on them.
-# On top run 35 its route stopped on DRT-1231 at a pin of a neighbouring
-# net (run record 20). It rewrites 5_4_eco.odb, so it runs on a copy of
-# the work folder named by TOP_WORK, with the parasitics of the clock net
-# step.
-TOP_HOLD_TRIAL_MARGIN ?= 6
-
-top-eco-buffers-trial:
-	ECO_SDC=$(TOP_REPO)/constraints/pangolin_lpm.sdc ECO_HOLD_MARGIN=$(TOP_HOLD_TRIAL_MARGIN) ECO_GUIDES=1 \
-	  ECO_SPEF=$(TOP_RESULTS)/5_4_eco_clock.spef \
-	  ECO_DRT_TCL=$(TOP_REPO)/flow/pangolin_lpm/route_top_layer.tcl ECO_DRT_END_ITER=2 \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/scripts/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_trial
+# Hold margin of the ECO stage's buffer step (ps). A third router pass
+# stopped on DRT-1231 at a neighbouring net's pin in a trial on top run 41
+# (run record 25), so the step runs two.
+TOP_HOLD_MARGIN ?= 6
 
 # Supply spacing trial (run record 24). It is kept out of top-final: on top
 # run 40 its route stopped on a pin without access point (DRT-1231) of a
