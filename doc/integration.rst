@@ -423,6 +423,21 @@ Slice   M1 and M2 rails, M5 straps 0.696 um wide every 4.32 um, M6 straps 0.544 
         every 8.64 um outside the band along the spine edge. Pins on M6
 ======= ==================================================================================
 
+The top's M2 rails meet each M7 strap in a via stack whose M3 pad
+(0.522 x 0.034 um) lies wrong-way across 14 M3 tracks. No standard cell
+stands under a strap in the top's rows, apart from a port cell that must
+stand under its pin: through placement and the tree stage each row has a
+placement blockage over each strap, one site wider on each side
+(``strap_keepout.tcl``), 14.5% of the rows' area, and the blockages are
+released before filler placement, so that fillers close every row's well
+under the straps (``strap_keepout_fill.tcl``). At both levels the router works with an added M3 end-of-line rule,
+25 nm ahead of an edge under 37 nm and 31 nm between two such edges
+(``m3_short_edges.tcl``), for the short-edge spacing of the ASAP7 design
+rule manual (section 3.12), which the kit's technology file gives only for
+line ends under 25 nm and at 18 nm. The kit's DRC deck drops M3 spacing
+markers at edges of 36 nm or less, so ``make m3-spacing`` measures the
+manual's M3 spacing rules by edge length over each level's whole GDS.
+
 The drops of the two levels add, so the specification's 3% at 1.25 times
 full-load power is shared out between them (specification, section 8.5):
 0.5% (3.2 mV) to the slice and 2.5% (15.8 mV) to the top, at SS, 0.63 V,
@@ -482,17 +497,16 @@ the typical corner only.
 =============
 
 The block is not signed off. The slice passes the sign-off command on
-slice run 35; the top of the current RTL, top run 40 (run record 24),
-fails it. The items below are open. Their figures, each with the run that
-gave it, stand in the target table of the Pangolin-LPM README, and the
+slice run 36; the top of the current RTL, top run 43 (run record 25), is
+left open on the record check. The items below are open. Their figures,
+each with the run that gave it, stand in the target table of the
+Pangolin-LPM README, and the
 open sign-off items and the targets that sign-off does not measure stand
 in ``signoff/pending`` with theirs.
 
 ========================== ==============================================================================
 Item                       What is open
 ========================== ==============================================================================
-Top routing                Spacing violations between VSS and signal nets on M3, at the pads of the
-                           top grid's M2 to M7 via stacks in the spine
 Top record                 The record check compares the top's power, excepted endpoints and
                            synthesized cells with the last signed-off top; the record is renewed
                            only once a top signs off

@@ -670,32 +670,34 @@ shows that its timing is unchanged.
 
 The power figures below are standard-cell power at the typical corner,
 SRAMs apart, from the testbench's ``workload``, ``idle`` and ``quarter``
-runs on the final netlists of slice run 35 and top run 40 with their
-extracted parasitics (``make power-final``, run record 24). The parasitics
-annotate 98.7% of the slices' drivers (178,496 of 180,832) and 96.5% of
-the top's (31,166 of 32,298), and the simulation of the same netlists
-annotates the activity of 797,949 pins and leaves 453. The slice figure is
+runs on the final netlists of slice run 36 and top run 43 with their
+extracted parasitics (``make power-final``, run record 25). The parasitics
+annotate 98.7% of the slices' drivers (178,496 of 180,832) and 96.4% of
+the top's (30,950 of 32,101), and the simulation of the same netlists
+annotates the activity of 797,559 pins and leaves 451. The slice figure is
 the eight slices together.
 
 =============== ============ ============ ============ ============ ============
 Run             Slices, mW   Top, mW      Block, mW    Share        Limit
 =============== ============ ============ ============ ============ ============
-Full load       15.523       12.178       27.700       100%         -
-Idle            1.665        4.982        6.648        24.0%        15%
-Quarter load    7.131        7.158        14.289       51.6%        40%
+Full load       15.538       12.318       27.856       100%         -
+Idle            1.666        4.830        6.496        23.3%        15%
+Quarter load    7.137        7.074        14.211       51.0%        40%
 =============== ============ ============ ============ ============ ============
 
 With the SRAM estimates above and the standard cells at 1.25 times full
-load, the static drop on the final databases of slice run 35 and top run
-40 (``make ir-maps``, run record 24) is as listed below. The maps, with
+load, the static drop on the final databases of slice run 36 and top run
+43 (``make ir-maps``, run record 25) is as listed below. The maps, with
 their colour scale in mV and the worst point marked, are in ``runs/``
-(``ir_lpm_slice_VDD.png`` and the like).
+(``ir_lpm_slice_VDD.png`` and the like). The top's worst VSS point lies at
+the south end of the middle channel between slices 5 and 6, at a clock
+delay buffer (``delaybuf_223_clk``).
 
 =============== ============ ============ ============ ============
 Rail            Slice        Top          Sum          Limit
 =============== ============ ============ ============ ============
-VDD             0.456%       1.506%       1.962%       3.0%
-VSS             0.260%       0.771%       1.031%       3.0%
+VDD             0.455%       0.710%       1.165%       3.0%
+VSS             0.260%       1.920%       2.180%       3.0%
 =============== ============ ============ ============ ============
 
 The slice stays within its share of 0.5% at 1.25 times full load on both

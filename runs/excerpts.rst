@@ -654,3 +654,64 @@ before this record removed the port window and DRC rows from
       fail synth_cells: 25361, recorded as 24854 (within 497)
     figures: ... synth_cells=25361 ... power_mw=107.98 period_ns=0.889 setup_slack_ns=0.002769 hold_slack_ns=0.003319 ...
     SIGNOFF FAIL pangolin_lpm (not signed off): 26 passed; failed: drc, clocks; open: routing, record; not applicable: frozen, antenna, rebuilt, faults
+
+
+20 Slice run 36 and top runs 42 and 43
+======================================
+
+Slice run 36 and top runs 42 and 43 (slice RTL of b3ff1a7, top RTL of
+1bbe381, flows of commits a1f5335 and 8708f64, record 25). The slice's ECO stage, pad access
+step (``make slice-final`` log)::
+
+    [INFO FLW-1088] eco pad access: 4 of 979 checker markers between signal and supply nets; setup 6.0 ps, hold 6.3 ps before
+    [INFO FLW-1093] eco pad access: 2 cells moved, 8 nets to route again
+    [INFO FLW-1094] eco pad access: after the route, 0 router markers, 974 checker markers (979 before), 0 against a supply net, 0 nets without wires
+
+The slice's sign-off run (``signoff run signoff/lpm_slice.toml -j 3``)::
+
+    PASS  lvs          7 of 7 items passed, 81 s
+    PASS  slack        36 of 36 items passed, 511 s
+    PASS  routing      6 of 6 items passed, 587 s
+    PASS  drc          3 of 3 items passed, 1159 s
+    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's floorplan stage and the M3 spacing check on its GDS (``make
+m3-spacing``)::
+
+    [INFO FLW-1086] strap keep-out: 101 M7 straps, 15429 placement blockages in 1100 rows, up to 0.756 um wide, 276 cut short at fixed cells
+    check_m3_spacing: top: M3 area 13136.5 um2
+    check_m3_spacing: top: M3.S.min: 0 markers
+    check_m3_spacing: top: M3.S.2: 0 markers
+    check_m3_spacing: PASS top
+
+The top's sign-off run (``signoff run signoff/pangolin_lpm.toml -j 8``,
+run before this record removed the routing row from ``signoff/pending``;
+the record lines' pending note shortened)::
+
+    FAIL  slack        32 of 36 items passed, 211 s
+      fail hold/func/SS: -0.005123 ns (at least 0), u_slice_3/res_data[32] to g_port[3].u_port.result_data[32]$_DFF_P_/D; 2 of 13054 endpoints miss, by 0.005812 ns in all
+      fail hold/func/FF: -0.003026 ns (at least 0), u_tcam_pair.result[8]$_DFF_P_/QN to u_tag_sram.u_macro/wdata_in[24]; 2 of 13054 endpoints miss, by 0.005296 ns in all
+    PASS  lvs          7 of 7 items passed, 432 s
+    FAIL  routing      6 of 7 items passed, 434 s
+      fail pending/rules/*: nothing fails under the pending row pangolin_lpm:routing:rules/*: remove the row
+    PASS  clocks       16 of 16 items passed, 461 s
+    PASS  drc          3 of 3 items passed, 2188 s
+    OPEN  record       20 of 23 items passed, 0 s
+      fail excepted_endpoints: 3922, recorded as 3751 (within 0.02) [open: ...]
+      fail power_mw: 108.16, recorded as 111.76 (within 2.24) [open: ...]
+      fail synth_cells: 25361, recorded as 24854 (within 497) [open: ...]
+    SIGNOFF FAIL pangolin_lpm (not signed off): 27 passed; failed: routing, slack; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+Top run 43: the ECO stage's hold buffer step and the top's sign-off run
+(``signoff run signoff/pangolin_lpm.toml -j 12``, before the record's
+figures were renewed)::
+
+    [INFO FLW-0975] eco hold: 19 buffers on 17 endpoints, 0 router markers (0 before), 0 nets without wires
+    [INFO FLW-0969] eco hold: after the buffers setup 6.8 ps, hold 5.9 ps
+    PASS  slack        36 of 36 items passed, 77 s
+    PASS  clocks       16 of 16 items passed, 336 s
+    PASS  routing      6 of 6 items passed, 427 s
+    PASS  lvs          7 of 7 items passed, 486 s
+    PASS  drc          3 of 3 items passed, 1640 s
+    OPEN  record       20 of 23 items passed, 0 s
+    SIGNOFF OPEN pangolin_lpm (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, faults

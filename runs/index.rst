@@ -103,6 +103,11 @@ top    39     1bbe381   clock tree    -         -         -17.4      -         -
 top    39     1bbe381   routed, ECO   +5.2      0         +3.4       76        176    127,400 die  23
 top    40     1bbe381   clock tree    -         -         -17.4      -         -      127,400 die  24
 top    40     1bbe381   routed, ECO   +2.8      0         +3.3       76        175    127,400 die  24
+slice  36     b3ff1a7   routed, ECO   +5.7      0         +6.3       0         4      12,294 core  25
+top    41     1bbe381   clock tree    -4.0      -6.7      +1.3       -         -      127,400 die  25
+top    41     1bbe381   routed, ECO   +6.8      0         -5.1       0         171    127,400 die  25
+top    42     1bbe381   routed, ECO   +5.7      0         -5.1       0         171    127,400 die  25
+top    43     1bbe381   routed, ECO   +6.8      0         +5.9       0         171    127,400 die  25
 =====  =====  ========  ============  ========  ========  =========  ========  =====  ===========  ======
 
 Slice run 7 used the slice RTL as it stood at 16:31, shortly before commit c159663, at 16 contexts. Slice runs before run 7 stopped in bring-up (record 02, section 1). Top
@@ -111,7 +116,7 @@ are not listed. Top runs 13 to 15 place the spine with fences by data flow
 (record 04, section 5), and their WNS, like run 16's, is with ``scan_en``
 held at 0. Run 16 is the committed flow, without fences. Slice run 18
 stopped at global route with overflow that did not converge (record 03).
-Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Top run 34 is top run 33's ECO database through the clock net step of commit 3033746 and the finish stage (record 19), and its figures are sign-off's. Slice run 33 and top run 35 are ``make signoff`` from a clean clone of commit e97ac9b (record 20); top run 35's DRC column gives the router's markers after its 20 passes, which its ECO stage removes, and its figures are sign-off's. Slice run 35 and top run 37 are ``make signoff``'s steps run by hand in the working checkout, the slice from the RTL of commit b3ff1a7 and the top from that of bd7e689, the top's finish stage run alone on the ECO database (record 22); their figures are sign-off's, and top run 37's DRC column gives the router's markers after its 20 passes. Top run 38 was stopped at its global route when the review of its reset handshake was reproduced, top run 39's tree-stage hold figure is the repair's own at its estimate, with the flow's 35 ps input margin, and its routed figures are sign-off's, with the router's markers after 20 passes in its DRC column (record 23). Top run 40 is ``make top-final TOP_THREADS=12`` from commit 1197b63 (RTL of 1bbe381), its ECO stage ended without the supply spacing step that failed in it, as in commit 8dcead6, and its finish stage run by hand; its tree-stage hold figure is the repair's own estimate, its routed figures are sign-off's, and its DRC column gives the router's markers after 20 passes (record 24). Slice
+Slice runs 24 and 25 were stopped in detailed routing (record 07). Top run 30 continues top run 29 from its global route (record 17); its DRC column gives the router's markers, all of which its ECO stage removes. Top run 33 is top run 30's routed database through the ECO and finish stages of commit f0c8f7b (record 18), and its figures are sign-off's. Top run 34 is top run 33's ECO database through the clock net step of commit 3033746 and the finish stage (record 19), and its figures are sign-off's. Slice run 33 and top run 35 are ``make signoff`` from a clean clone of commit e97ac9b (record 20); top run 35's DRC column gives the router's markers after its 20 passes, which its ECO stage removes, and its figures are sign-off's. Slice run 35 and top run 37 are ``make signoff``'s steps run by hand in the working checkout, the slice from the RTL of commit b3ff1a7 and the top from that of bd7e689, the top's finish stage run alone on the ECO database (record 22); their figures are sign-off's, and top run 37's DRC column gives the router's markers after its 20 passes. Top run 38 was stopped at its global route when the review of its reset handshake was reproduced, top run 39's tree-stage hold figure is the repair's own at its estimate, with the flow's 35 ps input margin, and its routed figures are sign-off's, with the router's markers after 20 passes in its DRC column (record 23). Top run 40 is ``make top-final TOP_THREADS=12`` from commit 1197b63 (RTL of 1bbe381), its ECO stage ended without the supply spacing step that failed in it, as in commit 8dcead6, and its finish stage run by hand; its tree-stage hold figure is the repair's own estimate, its routed figures are sign-off's, and its DRC column gives the router's markers after 20 passes (record 24). Slice run 36 is the route, ECO and finish stages of record 25 on the tree-stage database of the working checkout; its figures are sign-off's, and its DRC column gives the router's markers after its 60 passes, which its ECO stage's pad access step removes. Top run 41 is ``make top-final TOP_THREADS=12`` of commit 90dd6f0; its tree-stage figures are the repair's own estimates, and its routed figures the ECO stage's own, since its sign-off was stopped before the DRC check. Top run 42 is top run 41's routed database through the fill, ECO and finish stages of commit a1f5335; its figures are sign-off's, and its DRC column and top run 41's give the router's markers after 20 passes, which the ECO stage's pin track step removes. Top run 43 is top run 42's ECO database through the hold buffer step of commit 8708f64 and the finish stage; its figures are sign-off's, and its DRC column gives top run 41's router markers (record 25). Slice
 run 26 gives setup after the ECO from its own extraction and hold from
 sign-off at FF; the router left one marker and sign-off's ``routing``
 check is given in record 07. Top run 18 was stopped during the tree's
@@ -194,6 +199,14 @@ flow's own estimates, and it was stopped at global route (record 16).
   port registers, two slews and one spacing marker)
 * 23: the crossing reset handshake in rounds, its formal proof and window
   simulation, and hold buffers at single load pins in the top's tree stage
+* 24: late port registers moved up the top's tree, the supply spacing
+  ECO trial, and top run 40 (fails on four M3 spacing violations at the
+  grid's via stack pads and on the record)
+* 25: M3 spacing at short edges: the project's own M3 check over the
+  whole GDS, the router's short-edge rule, the top's strap keep-out and
+  the slice's pad access step, and the top's hold buffer step; slice run
+  36 (signs off) and top runs 41 to 43 (top run 43 passes every check but
+  the record, whose figures it renews)
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top
   runs 27, 30 and 33, and the sign-off lines of top runs 30, 33, 34 and
@@ -216,6 +229,10 @@ databases named in their titles (``make pictures``).
   top run 36 with slice run 34, placed, and routed as its ECO stage left
   it before the clock net step that stopped (``5_4_eco.odb``, record 21),
   drawn by the same script in the run's clone
+* ``pangolin_lpm_run43_placed.png`` and ``pangolin_lpm_run43_routed.png``:
+  top run 43 with slice run 36, placed (top run 41's ``3_place.odb``, which
+  top runs 42 and 43 share, the strap keep-out's columns visible in the
+  spine) and routed (``6_final.odb``, record 25)
 * ``pangolin_lpm_run40_routed.png``: top run 40 with slice run 35, routed
   (``6_final.odb``, record 24), drawn by ``flow/scripts/layout_picture.py``
 * ``pangolin_lpm_run39_placed.png`` and ``pangolin_lpm_run39_routed.png``:
@@ -226,6 +243,6 @@ databases named in their titles (``make pictures``).
   and routed (``6_final.odb``, record 22)
 * ``ir_lpm_slice_VDD.png``, ``ir_lpm_slice_VSS.png``,
   ``ir_pangolin_lpm_VDD.png`` and ``ir_pangolin_lpm_VSS.png``: static drop
-  at 1.25 times full load on slice run 35 and top run 40 (record 24), drawn by
+  at 1.25 times full load on slice run 36 and top run 42 (record 25), drawn by
   ``flow/ir/draw_map.py`` (``make ir-maps``), colour scale in mV, worst
   point marked

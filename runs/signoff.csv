@@ -30,13 +30,13 @@ pangolin_lpm,bench_window_start_ns,4430
 pangolin_lpm,cell_area_um2,4691.28
 pangolin_lpm,core_area_um2,127400
 pangolin_lpm,die_area_um2,127400
-pangolin_lpm,excepted_endpoints,3751
+pangolin_lpm,excepted_endpoints,3922
 pangolin_lpm,exceptions,14
 pangolin_lpm,hold_slack_ns,0.00366
 pangolin_lpm,max_delays_ns,11.334
 pangolin_lpm,period_ns,0.889
-pangolin_lpm,power_mw,111.759
+pangolin_lpm,power_mw,108.158
 pangolin_lpm,setup_slack_ns,0.003207
-pangolin_lpm,synth_cells,24854
+pangolin_lpm,synth_cells,25361
 pangolin_lpm,timed_endpoints,32453
 pangolin_lpm,wire_length_um,376291

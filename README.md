@@ -13,43 +13,46 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 ![Routed block, top run 35 with slice run 33, the last signed-off top: slices, tag SRAM, spine cells by unit and the M7 pin nets](runs/pangolin_lpm_routed.png)
 
 The block is **not** signed off. On the current RTL (commit 1bbe381) the
-slice signs off on the database of slice run 35, and the top, top run 40
-(flow of commit 8dcead6), meets setup, hold, its clock window and DRC but
-fails sign-off on four M3 spacing violations between VSS and signal nets
-and on the record check; flat timing and the power ratios miss too (target
-table below, `signoff/pending`, record 24). The last commit whose `make signoff`
-passed at both levels is e97ac9b (slice run 33 and top run 35, run record
-20). The hand-off views build and read back for runs 33 and 35 (`make
+slice signs off on the database of slice run 36. The top, top run 43
+(flow of commit 8708f64), meets setup, hold, its clock window, routing,
+DRC and LVS in sign-off, and neither level's GDS has an M3 spacing fault
+at any edge length (`make m3-spacing`); sign-off leaves it open on the
+record check, whose figures moved with the RTL since the last signed-off
+top. Flat timing and the power ratios miss (target table below,
+`signoff/pending`, record 25). The last commit whose `make signoff` passed
+at both levels is e97ac9b (slice run 33 and top run 35, run record 20).
+The hand-off views build and read back for runs 33 and 35 (`make
 handoff`, record 20) and were not rebuilt. CI runs the early checks from
 the slice's global placement (`.ci/run`, `make -j 6 check`).
 
 The table gives each target of the specification against the latest
-measured figure, with the run that gave it. Slice run 35 is that of
-record 22 (slice RTL of commit b3ff1a7, unchanged since), and top run 40
-that of record 24 (RTL of commit 1bbe381, flow of commit 8dcead6). Figures that rest on
+measured figure, with the run that gave it. Slice run 36 and top run 43
+are those of record 25 (slice RTL of commit b3ff1a7, unchanged since; top
+RTL of commit 1bbe381; flow of commit 8708f64). Figures that rest on
 typical-only SRAM views or on a slice Liberty view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 40 (RTL 1bbe381) |
+| Throughput, workload run | 1,000 lookups per 1,000 cycles | 1,001 | bench `test=workload`, sign-off `goals` of top run 43 (RTL 1bbe381) |
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
-| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.4 ps at SS, hold +6.5 ps at FF; port registers within 32.0 ps of the mean; SIGNOFF PASS, 29 checks, also with the bench and RTL of commit 1bbe381 | slice run 35, records 22 and 23 |
-| Setup and hold, top | met | met: setup +2.8 ps at SS, hold +3.3 ps at FF, every port register within its window; SIGNOFF FAIL (routing: four M3 spacing violations between VSS and scan enable nets; record) | top run 40, record 24 |
-| Clock pin slew, top, typical corner | 60 ps | within the limit (sign-off `clocks`; 51.7 ps worst at the ECO stage's own reading) | top run 40, record 24 |
-| Flat timing across the hierarchy | met | **missed**: setup -25.5 ps at SS in `func` (slice 7's `rsp_valid` to the configuration engine's slice word) and hold -0.9 ps at FF in `func` and `shift` (slice 1's result port to the spine's port register), both across the slice boundary | `make flat-timing` on top run 40 and slice run 35, record 24 |
-| SLVT share | 25% of instances a level | slice 19.41% of 22,284 logic cells; top 0% of 32,003 (LVT and RVT only) | `make slvt-check` on slice run 35 and top run 40 |
-| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 35 and top run 40 |
+| Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.7 ps at SS, hold +6.3 ps at FF; port registers within 31.6 ps of the mean; SIGNOFF PASS, 29 checks | slice run 36, record 25 |
+| Setup and hold, top | met | met: setup +6.8 ps at SS, hold +5.9 ps at FF; every port register within its window; SIGNOFF OPEN (record) | top run 43, record 25 |
+| Clock pin slew, top, typical corner | 60 ps | 58.7 ps (sign-off `clocks`, passes) | top run 43, record 25 |
+| Flat timing across the hierarchy | met | **missed**: hold -12.3 ps at SS and -3.3 ps at FF in `func` and `shift` (slice result port registers to the spine's port registers), and one tree buffer's output net without parasitics; setup met (+5.7 ps, +19.5 ps across the boundary) | `make flat-timing` on top run 43 and slice run 36, record 25 |
+| SLVT share | 25% of instances a level | slice 19.42% of 22,284 logic cells; top 0% of 31,807 (LVT and RVT only) | `make slvt-check` on slice run 36 and top run 43 |
+| Flops behind clock gates | 95% | slice 99.81% (3,584 of 3,591); top 95.40% (5,724 of 6,000) | `make gating-check` on slice run 36 and top run 43 |
 | No SRAM enabled without a read or write | every cycle | wrapper assertions (enable equals read or write, macro clock only in access cycles) hold in all 12 bench runs | bench, RTL |
-| Idle standard-cell power | 15% of full load | 24.0%, missed (each level's power: specification, section 8.6) | `make power-final` on slice run 35 and top run 40, record 24 |
-| Quarter-load standard-cell power | 40% of full load | 51.6%, missed | the same netlists, record 24 |
-| Static IR drop at 1.25 times full load | 3% per rail | 1.962% VDD, 1.031% VSS summed over both levels (each level: specification, section 8.6; maps in `runs/`) | `make ir-maps` on top run 40 and slice run 35, record 24 |
-| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 35 and top run 40, sign-off, records 22 and 24 |
-| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 35 and top run 40 |
-| No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, the same runs |
-| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 35, top run 40 |
-| Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,284 logic cells placed | slice run 35 |
-| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,361 synthesized cells (RTL 1bbe381); 32,003 cells placed and routed | top run 40, sign-off `size` and its `placed_cells` figure |
+| Idle standard-cell power | 15% of full load | 23.3%, missed (each level's power: specification, section 8.6) | `make power-final` on slice run 36 and top run 43, record 25 |
+| Quarter-load standard-cell power | 40% of full load | 51.0%, missed | the same netlists, record 25 |
+| Static IR drop at 1.25 times full load | 3% per rail | 1.165% VDD, 2.180% VSS summed over both levels (each level: specification, section 8.6; maps in `runs/`) | `make ir-maps` on top run 43 and slice run 36, record 25 |
+| BIST on every SRAM, final netlist | passes | sign-off `gatesim`: every run, `bist` among them, passes on the synthesized and final netlists (24 of 24 at each level) | slice run 36 and top run 43, sign-off, record 25 |
+| Scan shift through every chain, final netlist | passes | slice: 10 chains of 359 to 360 flops; block: 96 chains of 317 to 389 flops, 27,288 bits compared, none wrong | `make scan-sim` on slice run 36 and top run 43 |
+| No control output unknown after reset (Icarus) | passes | passes at both levels | `make reset-sim`, slice run 36 and top run 43 |
+| Outline at RTL freeze | slice 12,662 um2, top 127,400 um2 | 12,661.3 um2 and 127,399.6 um2 (sign-off `goals`) | slice run 36, top run 43 |
+| M3 spacing by edge length (ASAP7 design rule manual, section 3.12), whole GDS | the manual's spacing | no marker of any M3 spacing rule in either level's GDS (the top's holds the slices') | `make m3-spacing` on slice run 36 and top run 43, record 25 |
+| Slice size | about 24,000 placed instances | 20,482 synthesized cells; 22,284 logic cells placed | slice run 36 |
+| Top size | about 12,000 instances (24,000 planned, specification section 8.2) | 25,361 synthesized cells (RTL 1bbe381); 31,807 cells placed and routed | top run 43, sign-off `size` and its `placed_cells` figure |
 
 The bench runs twelve tests on the RTL. In the CI run of commit 224bbd8,
 the bench, coverage and mutant checks passed at both levels; the whole
@@ -114,15 +117,23 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   (M4 and up). The top's global route stage therefore moves every clock
   net's long M2 and M3 guides two layers up before the detailed route
   (record 22), which the slice's flow does not do. The ECO's clock net
-  step stays for nets that still end low; it lifted none in top run 40.
-* The top's grid joins the M2 rails to the M7 straps by via stacks whose
-  M3 pads are 0.52 um long. In the spine the router leaves spacing
-  markers between signal wires and those pads where flops sit across a
-  strap (four on scan enable fan-out nets in top run 40, seven in top run
-  39). The router's checker (`drt::check_drc`) finds them on the routed
-  database, but routing the nets again did not clear them (trial target
-  `top-eco-supply-trial`, record 24); no placement keep-out along the
-  straps was tried.
+  step stays for nets that still end low; it lifted none in top run 43.
+* The kit's DRC deck drops every M3 spacing marker that touches an edge of
+  36 nm or less, so sign-off's `drc` check does not see gaps at line ends
+  or at the grid's pad ends, and it reads only some windows of the die.
+  `make m3-spacing` measures the manual's M3 spacing rules by edge length
+  over the whole GDS of both levels. The deck's M1 and M2 spacing rules
+  have the same pattern, and the technology file gives M2 the same
+  end-of-line rule as M3; the project measures neither layer and adds no
+  M2 rule to the router.
+* The router meets the manual's M3 short-edge spacing only through an
+  added end-of-line rule (`m3_short_edges.tcl`), and the grid's via stack
+  pads still block the first M2 track beside each rail under a strap. The
+  top keeps every cell out from under its M7 straps (`strap_keepout.tcl`,
+  14.5% of its rows' area). The slice's M5 straps (0.696 um every 2.16
+  um) cover 32% of its rows, so its ECO stage instead moves each cell
+  whose M2 pins under a pad left the router a marker against the supply
+  (`eco_pad_access.tcl`).
 * `pin_guides.tcl` (straight guides for the edge pin nets) and M8 in the
   global router's range are workarounds whose cause was not found.
 * An ECO route on the routed top now routes only the nets that it changed
@@ -130,11 +141,11 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   and its neighbours' own wires put back. The router's checker reports
   696 markers of its own on the neighbours of the one rerouted net, which
   sign-off's `routing` check does not report; they were not compared
-  marker by marker. The hold buffer stage has this method as an option
-  (`make top-eco-buffers-trial`). Its trial on top run 35 stopped in the
-  route on a pin without access point (DRT-1231) of a neighbouring net
-  that the stage did not change, and the cause was not found (record 20),
-  so the top's flow still has no buffer stage in `top-final`.
+  marker by marker. The ECO stage's hold buffer step routes so, for the
+  router's first two passes only: with a third, its trials on top runs 35
+  and 41 stopped on a pin without access point (DRT-1231) of a
+  neighbouring net that the step did not change, and the cause was not
+  found (records 20 and 25).
 * The power ratios miss their limits (target table above). At idle the
   top's clock tree draws most of the power,
   in delay buffers that pad the top's registers to the slices and in the
@@ -195,14 +206,19 @@ Commit 1704d99 adds the crossings' Gray step assertions.
 * Since commit 1dfec5d `lk_valid` selects the intake's 64 data bits at
   their registers. With 400 ps of input delay and none at the minimum, the
   path from `lk_valid` leaves little room between setup at SS and hold at
-  FF. The tree stage's hold repair of top run 40 ends at -17.4 ps on
-  `u_intake.input_data[48]` at its estimate (RSZ-0064); the routed top
-  meets hold after the ECO stage's swaps (record 24).
+  FF. The tree stage's hold repair of top run 41 ends at +1.3 ps on
+  `u_intake.input_data[48]` at its estimate, short of its 15 ps margin
+  (RSZ-0064, record 25).
 * ECO routes on the routed top stopped on DRT-1231 at a pin of a
   neighbouring net, in the hold buffer stage's trial on top run 35 and in
-  the clock net step of top run 36, and in the supply spacing step of top
-  run 40 (record 24). The cause was not found, so the top's flow has no
-  buffer stage and no supply spacing step after routing.
+  the clock net step of top run 36, in the supply spacing step of top run
+  40 (record 24), and in the hold buffer trial on top run 41 (record 25).
+  The cause was not found, so the hold buffer step stops after two passes
+  and the top's flow has no supply spacing step after routing.
+* `pull_late_port_clocks` can leave a tree buffer without loads: in top
+  run 41 it moved both loads of `clkbuf_0_u_tcam_pair.result_data_clk` up
+  the tree, and the buffer's output net has no wire, so flat timing fails
+  on one net without parasitics (record 25).
 
 ## Layout
 
@@ -229,13 +245,13 @@ KLayout and Python 3 with docutils.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, run by `.ci/run`: lock, design and bench at both levels, mutants, the slice flow through global placement with its constraint, macro, supply, floorplan and scan checks, and the early constraint checks of both levels |
+| `make check` | The test command, run by `.ci/run`: lock, design and bench at both levels, mutants, the slice flow through global placement with its constraint, macro, supply, floorplan and scan checks, the early constraint checks of both levels, and the M3 spacing check on its bad and clean test layouts (`make m3-spacing-selftest`) |
 | `make slice-place`, `make top-place` | Each level through detailed placement |
 | `make top-ir-grid` | Grid-only static IR of the placed top with the SRAM estimates |
 | `make power-estimate` | Idle and quarter-load power against full load on the synthesized netlists |
 | `make slice-final`, `make top-final` | Each level to GDS, with the ECO stage on the routed database |
 | `make slice-abstract` | The slice's LEF and one Liberty view a corner, for the top |
-| `make scan-sim reset-sim flat-timing slvt-check gating-check power-final ir-maps` | The project's own checks on the final databases and netlists |
+| `make scan-sim reset-sim flat-timing slvt-check gating-check power-final ir-maps m3-spacing` | The project's own checks on the final databases, netlists and GDS |
 | `make proofs` | Formal proofs (SymbiYosys, `abc pdr`) that the ring node's forwarding FIFO never overflows and that the two surviving table port mutants change no output, each with a control that must fail; about two minutes, outside CI |
 | `make signoff` | Both levels from the checkout to GDS, the sign-off command at each level and the project's own checks; hours, outside CI |
 | `make power-breakdown` | Standard-cell power of each final-netlist run by cell class |
