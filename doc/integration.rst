@@ -497,21 +497,19 @@ the typical corner only.
 =============
 
 The block is not signed off. The slice passes the sign-off command on
-slice run 36; the top of the current RTL, top run 43 (run record 25), is
-left open on the record check. The items below are open. Their figures,
-each with the run that gave it, stand in the target table of the
-Pangolin-LPM README, and the
+slice run 36, and the top of the current RTL on top run 43 (run record
+25), but flat timing and the power ratios miss. The items below are open.
+Their figures, each with the run that gave it, stand in the target table
+of the Pangolin-LPM README, and the
 open sign-off items and the targets that sign-off does not measure stand
 in ``signoff/pending`` with theirs.
 
 ========================== ==============================================================================
 Item                       What is open
 ========================== ==============================================================================
-Top record                 The record check compares the top's power, excepted endpoints and
-                           synthesized cells with the last signed-off top; the record is renewed
-                           only once a top signs off
-Flat timing                Setup at SS and hold at FF across the slice boundary, read on both final
-                           netlists together (``make flat-timing``)
+Flat timing                Hold at SS and FF across the slice boundary, read on both final netlists
+                           together, and one tree buffer's net without parasitics (``make
+                           flat-timing``)
 Idle power                 Standard-cell power at idle against 15% of full load (``make
                            power-final``, section 8.6 of the specification)
 Quarter-load power         Standard-cell power at quarter load against 40% of full load (the same

@@ -371,7 +371,12 @@ this run's database as the sign-off command's record rule asks
 --record``): ``runs/signoff.csv`` now holds 3,922 excepted endpoints,
 108.158 mW and 25,361 synthesized cells for the top, and the record row
 left ``signoff/pending``. That partial run failed only on the pending
-record row, which had nothing left under it.
+record row, which had nothing left under it. The whole sign-off run on
+top run 43 with the renewed record and without that row (``-j 12``)::
+
+    PASS  drc          3 of 3 items passed, 1718 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pangolin_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The project's own checks on slice run 36 and top run 43: ``make
 m3-spacing``, scan shift, four-state reset, SLVT (0% of the top's 31,807

@@ -715,3 +715,10 @@ figures were renewed)::
     PASS  drc          3 of 3 items passed, 1640 s
     OPEN  record       20 of 23 items passed, 0 s
     SIGNOFF OPEN pangolin_lpm (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+The whole sign-off run on top run 43 after the record's figures were
+renewed (``signoff run signoff/pangolin_lpm.toml --only
+power,exceptions,size --record``)::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pangolin_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults

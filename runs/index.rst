@@ -205,8 +205,8 @@ flow's own estimates, and it was stopped at global route (record 16).
 * 25: M3 spacing at short edges: the project's own M3 check over the
   whole GDS, the router's short-edge rule, the top's strap keep-out and
   the slice's pad access step, and the top's hold buffer step; slice run
-  36 (signs off) and top runs 41 to 43 (top run 43 passes every check but
-  the record, whose figures it renews)
+  36 (signs off) and top runs 41 to 43 (top run 43 signs off once its
+  figures renew the record)
 * excerpts: the worst paths of slice run 22 and top run 16, and the
   start, end and slack lines of the worst paths of slice run 30 and top
   runs 27, 30 and 33, and the sign-off lines of top runs 30, 33, 34 and

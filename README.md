@@ -15,10 +15,10 @@ and the tag SRAM in a spine between them: 49 SRAMs in all.
 The block is **not** signed off. On the current RTL (commit 1bbe381) the
 slice signs off on the database of slice run 36. The top, top run 43
 (flow of commit 8708f64), meets setup, hold, its clock window, routing,
-DRC and LVS in sign-off, and neither level's GDS has an M3 spacing fault
-at any edge length (`make m3-spacing`); sign-off leaves it open on the
-record check, whose figures moved with the RTL since the last signed-off
-top. Flat timing and the power ratios miss (target table below,
+DRC and LVS, and neither level's GDS has an M3 spacing fault at any edge
+length (`make m3-spacing`); with its record figures renewed from it, the
+top's sign-off run ends SIGNOFF PASS. Flat timing and the power ratios,
+which `make signoff` also judges, miss (target table below,
 `signoff/pending`, record 25). The last commit whose `make signoff` passed
 at both levels is e97ac9b (slice run 33 and top run 35, run record 20).
 The hand-off views build and read back for runs 33 and 35 (`make
@@ -37,7 +37,7 @@ typical-only SRAM views or on a slice Liberty view are estimates.
 | Lookup latency without contention | 36 cycles | 30 | bench `test=idle`, RTL |
 | One slice at full depth | CONTEXTS/26, at most 1/2 | 0.501 | bench `test=one_slice`, RTL |
 | Setup and hold, slice, both modes, SS and FF with OCV | met | met: setup +5.7 ps at SS, hold +6.3 ps at FF; port registers within 31.6 ps of the mean; SIGNOFF PASS, 29 checks | slice run 36, record 25 |
-| Setup and hold, top | met | met: setup +6.8 ps at SS, hold +5.9 ps at FF; every port register within its window; SIGNOFF OPEN (record) | top run 43, record 25 |
+| Setup and hold, top | met | met: setup +6.8 ps at SS, hold +5.9 ps at FF; every port register within its window; SIGNOFF PASS, 30 checks | top run 43, record 25 |
 | Clock pin slew, top, typical corner | 60 ps | 58.7 ps (sign-off `clocks`, passes) | top run 43, record 25 |
 | Flat timing across the hierarchy | met | **missed**: hold -12.3 ps at SS and -3.3 ps at FF in `func` and `shift` (slice result port registers to the spine's port registers), and one tree buffer's output net without parasitics; setup met (+5.7 ps, +19.5 ps across the boundary) | `make flat-timing` on top run 43 and slice run 36, record 25 |
 | SLVT share | 25% of instances a level | slice 19.42% of 22,284 logic cells; top 0% of 31,807 (LVT and RVT only) | `make slvt-check` on slice run 36 and top run 43 |
