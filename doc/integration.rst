@@ -428,7 +428,8 @@ The top's M2 rails meet each M7 strap in a via stack whose M3 pad
 stands under a strap in the top's rows, apart from a port cell that must
 stand under its pin: through placement and the tree stage each row has a
 placement blockage over each strap, one site wider on each side
-(``strap_keepout.tcl``), 14.5% of the rows' area, and the blockages are
+(``strap_keepout.tcl``), 14.5% of the rows' area on top run 41's
+floorplan (run record 25), and the blockages are
 released before filler placement, so that fillers close every row's well
 under the straps (``strap_keepout_fill.tcl``). At both levels the router works with an added M3 end-of-line rule,
 25 nm ahead of an edge under 37 nm and 31 nm between two such edges

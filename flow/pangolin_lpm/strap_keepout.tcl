@@ -8,7 +8,8 @@
 # pads, and the router cannot always reach them there without breaking M3
 # spacing to the pads. A placement blockage over each strap, one site wider
 # on each side and one row tall, keeps every cell out from under the
-# stacks: up to 0.756 um of every 5 um, 14.5% of the rows' area.
+# stacks: up to 0.756 um of every 5 um, 14.5% of the rows' area on top
+# run 41's floorplan (run record 25).
 # pin_cells.tcl removes the blockage of a row where a port cell must stand
 # under its pin, and strap_keepout_fill.tcl releases them all before the
 # fillers.

@@ -6,8 +6,10 @@
 # cells out from under the M7 straps through placement, the tree stage and
 # its legalisation. Filler placement honours them too, and a row left
 # without fillers under a strap breaks its n-well there, so that pieces of
-# well without a tap remain. The blockages go here, before the fillers, so
-# that every row is filled across the straps. Fillers carry no signal pin.
+# well without a tap remain. Every hard placement blockage of the block
+# goes here, before the fillers, so that every row is filled across the
+# straps; in the top these are the keep-out's alone (pin_cells.tcl only
+# cuts them back). Fillers carry no signal pin.
 # A cell that an ECO step places after this may stand under a strap.
 
 set block [ord::get_db_block]

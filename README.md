@@ -21,7 +21,9 @@ top's sign-off run ends SIGNOFF PASS. Flat timing and the power ratios,
 which `make signoff` also judges, miss (target table below,
 `signoff/pending`, record 25). The last commit whose `make signoff` passed
 at both levels is e97ac9b (slice run 33 and top run 35, run record 20).
-The hand-off views build and read back for runs 33 and 35 (`make
+`make signoff` was not run end to end for slice run 36 and top run 43:
+its steps were run by hand, some in copies of the work folder (record
+25). The hand-off views build and read back for runs 33 and 35 (`make
 handoff`, record 20) and were not rebuilt. CI runs the early checks from
 the slice's global placement (`.ci/run`, `make -j 6 check`).
 
@@ -130,7 +132,12 @@ Commit 1704d99 adds the crossings' Gray step assertions.
   added end-of-line rule (`m3_short_edges.tcl`), and the grid's via stack
   pads still block the first M2 track beside each rail under a strap. The
   top keeps every cell out from under its M7 straps (`strap_keepout.tcl`,
-  14.5% of its rows' area). The slice's M5 straps (0.696 um every 2.16
+  14.5% of its rows' area on top run 41's floorplan) through placement
+  and the tree stage; the ECO stage's hold buffers, placed after the
+  blockages are released for the fillers, may stand under a strap. The
+  hold buffer step mends the hold misses that the new placement left
+  (top run 42), not their cause, which was not traced. The slice's M5
+  straps (0.696 um every 2.16
   um) cover 32% of its rows, so its ECO stage instead moves each cell
   whose M2 pins under a pad left the router a marker against the supply
   (`eco_pad_access.tcl`).
